@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it and worked concrete cases through it. A second
+review of the plan followed and added cases 20 to 23. Each row gives the
+failing case, its severity, the fix now in the specification and the bench run
+or flow run that covers it. Bench runs are named as in the verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Coefficient steps written at r+5 to r+7 reached MACs that latch at slot
+       start only at r+8 (mode A) or r+13 (mode B), beyond the 7-cycle limit.
+     - serious
+     - One step per residual, taken in turn and written at s+7 (4 cycles after
+       the residual); the next slot issues its products from s+7 on.
+     - ``backpressure`` (random slot spacing 5 to 8, bit-exact), ``workload``,
+       ``mode_b``
+   * - 2
+     - The equalizer's training step used a regressor one or two samples late,
+       so tap 0 never moved.
+     - serious
+     - The regressor of each error is kept with it (x(t0 + i − k)), and the
+       step is written in the slot of sample t0 + i + 3.
+     - ``training``: convergence and bit-exact taps against the model
+   * - 3
+     - An AHB write of one capture sample overwrote the other sample of its
+       64-bit word.
+     - serious
+     - Read-modify-write of the word.
+     - ``registers``: adjacent samples written and read back
+   * - 4
+     - With a converged canceller the residual carries no delay information, so
+       calibration read noise or drifted without end.
+     - serious
+     - Calibration correlates the RX sample ahead of the subtraction (the
+       residual of an empty canceller) with the basis.
+     - ``calibration``: D, fraction and gain equal to the model's
+   * - 5
+     - After a reset the history was read before it was written, and stale
+       memory reached the coefficients.
+     - serious
+     - Samples are numbered; a read of a sample that has not been written since
+       the reset returns zero.
+     - ``resets`` (tracking enabled at once after each core reset, random start
+       state); gate-level runs from random memory fills
+   * - 6
+     - ``rst_n`` left the stream handshakes asserted while the clock stopped, so
+       transfers completed into a block in reset; an enable cleared while its
+       clock was high cut a phase short.
+     - serious
+     - The core reset clears at once and gates the three handshake outputs; the
+       mux enables fall only after ``rst_n`` has passed a falling-edge
+       synchronizer in each clock domain.
+     - ``resets`` (reset at each cycle of a slot, with backpressure; no
+       handshake in reset); clock-switch simulation for phase widths
+   * - 7
+     - Registers behind clock gates missed the reset and kept random contents.
+     - serious
+     - ``hic_clock_gate`` ORs the core reset into its enable.
+     - ``resets`` from a random start; four-state simulation after reset
+   * - 8
+     - A clock switch under traffic let data cross between the two clocks, so a
+       sample could be lost or taken twice.
+     - serious
+     - ``clk_sel`` changes only while the neighbors hold the streams; the block
+       holds its ready outputs low until the new clock has run 16 cycles.
+     - ``switch`` (A to B to A, bit-exact); clock-switch simulation
+   * - 9
+     - The planned outline left 0.056 um² per cell at 54% utilization, below the
+       smallest gate.
+     - serious
+     - The outline is sized from the synthesized cell area.
+     - utilization of the first placement (run record)
+   * - 10
+     - No tap count in 6 to 12 reaches 50,000 cells.
+     - serious
+     - Cells counted at the first synthesis, ``CANCEL_TAPS`` set nearest 50,000,
+       and the planned size corrected if still off.
+     - first synthesis run record
+   * - 11
+     - A chain of AND, OR and AO22 gates ahead of the tree and a stock tree
+       exceeded the 350 ps insertion limit.
+     - serious
+     - One ``AO222x2`` select gate; SLVT clock buffers; 40 ps to the root and
+       290 ps beyond.
+     - trial tree at placement; insertion-delay report from the routed database
+   * - 12
+     - Capture memory 1 cannot hold both basis terms.
+     - minor
+     - ``CTRL.CAL_TERM`` selects the term.
+     - ``calibration`` (square and cube)
+   * - 13
+     - The regressor read could straddle a slot strobe.
+     - minor
+     - The regressor is carried with its residual.
+     - as finding 1
+   * - 14
+     - Full-scale inputs overflowed the interpolator and the correlator.
+     - minor
+     - Saturation at every narrowing to 16 bits; 42-bit correlator
+       accumulators.
+     - ``fullscale``
+   * - 15
+     - D had no bounds.
+     - minor
+     - ``τ`` clamped to D_MIN and D_MAX with the fraction held at its end, and
+       ``CLAMP`` set.
+     - ``calibration`` (clamp case), ``registers`` (D writes)
+   * - 16
+     - Sample pairing depended on which stream started first after a reset.
+     - minor
+     - Pairing is by sample number.
+     - ``late_obs`` (reset with the observation one sample late)
+   * - 17
+     - AHB access to capture memory 1 during training was unguarded.
+     - minor
+     - ERROR response while training or calibration is busy.
+     - ``training`` (access during the run)
+   * - 18
+     - The history channel was narrower than 14 um.
+     - minor
+     - At least 14 um, planned at 20.
+     - floorplan check script
+   * - 19
+     - Sixteen equal chains cannot include the small HCLK domain.
+     - minor
+     - 15 core chains of equal length and one HCLK chain.
+     - scan chain check and shift simulation
+   * - 20
+     - In mode B an observation sample arriving 3 cycles after its RX sample was
+       replaced by zero in the next slot, and every later pairing slipped by one
+       sample.
+     - serious
+     - Each observation sample is equalized and stored under its own number;
+       RX sample n reads sample n − D; an underrun is flagged only for a
+       sample that is missing.
+     - ``late_obs`` (observation 3 cycles late, mode B), ``underrun``
+   * - 21
+     - The sample that first used an LMS step depended on slot spacing, so the
+       output was not bit-exact across modes, gaps and backpressure.
+     - serious
+     - Canceller products issue 2 cycles after the slot starts, so step n is
+       first used by est(n + 3) at any spacing; training steps are written in
+       a fixed observation slot.
+     - ``backpressure`` (random spacing), ``switch``, ``training``
+   * - 22
+     - One delayed slot in mode A kept every later RX sample waiting in the
+       input buffer, at 7 cycles of latency.
+     - serious
+     - ``rxi_tready`` is high only in a cycle in which a slot can start.
+     - ``workload`` latency figure, ``backpressure``, ``late_obs``
+   * - 23
+     - A clock switch withdrew ``rxo_tvalid`` before the sample was taken.
+     - serious
+     - An offered output keeps ``rxo_tvalid`` and its data until taken; only new
+       slots are held.
+     - ``switch`` with backpressure; the bench's stream protocol assertion

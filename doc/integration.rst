@@ -1,0 +1,78 @@
+Integration notes
+=================
+
+The block is hardened flat as ``hic`` and delivered with its GDS, LEF, a
+Liberty timing model and an SDC for each mode, the netlist, the SPEF and the
+pin order. This section lists what the chip around it must provide.
+
+Clocks
+------
+
+CLK_A and CLK_B must both run whenever ``rst_n`` or ``clk_sel`` changes. The
+clock mux hands over between them only on the falling edges of both clocks, so
+a stopped clock stops the hand-over, and the core clock with it.
+
+``clk_sel`` may change only while the neighbors hold all three streams: the
+feedback-receiver DFE and the RX decimator keep ``obs_tvalid`` and
+``rxi_tvalid`` low, and the channel filter keeps ``rxo_tready`` low, from before
+the change until 16 cycles of the new clock plus the two-cycle synchronizer
+have passed, which is within 30 ns of the change in either direction. A sample
+already offered on ``rxo_tdata`` stays offered through the switch. The block
+keeps its state while its clock is stopped, and the output continues
+bit-exactly after the switch.
+
+HCLK and SCAN_CLK are independent of the core clocks. SCAN_CLK is used only
+with ``scan_mode`` high.
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the block's registers. The
+neighbors are balanced to the block's insertion delay, which is at most 350 ps
+in both modes.
+
+=================  ==============  ==============  ================================
+Interface          Mode A          Mode B          Direction
+=================  ==============  ==============  ================================
+Observation in     366 ps          458 ps          input delay
+RX in              326 ps          407 ps          input delay
+RX out             407 ps          509 ps          output delay
+AHB-Lite           2.5 ns          2.5 ns          input and output delay (HCLK)
+Scan               4 ns            4 ns            in scan shift (SCAN_CLK)
+=================  ==============  ==============  ================================
+
+Every input is driven by the equivalent of ``BUFx4_ASAP7_75t_R`` and every
+output sees 5 fF.
+
+Stream ordering
+---------------
+
+Observation sample ``t`` is paired with RX sample ``t + D``. The pairing does
+not depend on timing, but the observation sample must be in the history when
+the RX stream needs it. Each observation sample ``t`` must be accepted no later
+than RX sample ``t + D − 16``, and the observation stream may lead the RX
+stream by at most 512 samples, beyond which ``obs_tready`` stays low. A late
+observation sample is replaced by zero and sets ``UNDERRUN``. Keeping the two
+streams in step, with the observation sample delivered no later than its RX
+sample, satisfies the rule for every ``D``.
+
+After a core reset both streams count from zero again. The two neighbors must
+therefore restart together, with no samples of the old numbering in flight.
+
+Resets
+------
+
+``rst_n`` must stay low for at least 20 ns and ``hresetn`` for at least 15 ns.
+Both may be asserted at any time. After ``rst_n`` rises, the streams and the
+core registers are available within 12.3 ns. While ``rst_n`` is low, AHB
+accesses to the core end with an ERROR response. ``hresetn`` alone leaves the
+core and its streams running.
+
+Registers written by software
+-----------------------------
+
+Datapath settings (``STEP``, ``DELAY``, ``GAIN_*``, ``NCO*_FREQ``) should be
+written while the streams are held, since a write during traffic takes effect
+from a sample that is not specified. The training reference in capture memory
+1 is overwritten by each calibration, so software reloads it before the next
+training run.

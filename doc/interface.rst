@@ -1,0 +1,148 @@
+Interface
+=========
+
+The block has three AXI4-Stream ports on the core clock, an AHB-Lite slave on
+HCLK, the clock and reset inputs and the scan ports. The core clock is CLK_A in
+mode A and CLK_B in mode B, as selected by ``clk_sel``.
+
+Ports
+-----
+
+================  =====  =====  =======  ===================================
+Port              Dir    Width  Clock    Function
+================  =====  =====  =======  ===================================
+clk_a             in     1               CLK_A, 1,228.8 MHz
+clk_b             in     1               CLK_B, 983.04 MHz
+clk_sel           in     1      async    0 selects CLK_A, 1 selects CLK_B
+hclk              in     1               HCLK, 200 MHz
+rst_n             in     1      async    core and clock-mux reset, low active
+hresetn           in     1      async    AHB reset, low active
+obs_tdata         in     32     core     observation sample (Q 31:16, I 15:0)
+obs_tvalid        in     1      core
+obs_tready        out    1      core
+rxi_tdata         in     32     core     RX sample
+rxi_tvalid        in     1      core
+rxi_tready        out    1      core
+rxo_tdata         out    32     core     cleaned RX sample
+rxo_tvalid        out    1      core
+rxo_tready        in     1      core
+hsel              in     1      HCLK
+haddr             in     13     HCLK     byte address
+htrans            in     2      HCLK
+hwrite            in     1      HCLK
+hsize             in     3      HCLK     only 3'b010 (word) is accepted
+hwdata            in     32     HCLK
+hready            in     1      HCLK
+hrdata            out    32     HCLK
+hreadyout         out    1      HCLK
+hresp             out    1      HCLK     0 OKAY, 1 ERROR
+scan_clk          in     1               SCAN_CLK, 100 MHz, scan shift only
+scan_en           in     1      scan     shift enable
+scan_mode         in     1      static   test mode
+scan_in           in     16     scan     chain inputs
+scan_out          out    16     scan     chain outputs, 0 while scan_mode is 0
+================  =====  =====  =======  ===================================
+
+Streams
+~~~~~~~
+
+Each stream follows AXI4-Stream. ``obs_tready``, ``rxi_tready`` and
+``rxo_tvalid`` come from registers and are forced low while the core is in
+reset. Once ``rxo_tvalid`` is high it stays high, with ``rxo_tdata`` unchanged,
+until ``rxo_tready`` takes the sample, through a clock switch too.
+
+``rxi_tready`` is high at most once in any 5 cycles, and only when the slot that
+the transfer starts can run at once. ``obs_tready`` is also high at most once
+in 5 cycles, and low while the observation stream leads the RX stream by 512
+samples or more. An output sample appears on ``rxo_tdata`` 4 cycles after its
+RX handshake when ``rxo_tready`` was high. While ``rxo_tready`` is low the
+output buffer holds up to two samples and then ``rxi_tready`` stays low.
+
+Registers
+---------
+
+Accesses are 32 bits wide (``hsize`` = 2). Any other size ends with an ERROR
+response and has no effect. Reads of unlisted addresses return 0, and writes to
+them or to read-only fields are ignored, with an OKAY response. Every register
+is in the core domain and is reset by ``rst_n``. Each access crosses to the core
+through the bridge, so ``hreadyout`` is low for several HCLK cycles.
+
+=======  ===========  ====  ===========  ========================================
+Address  Name         Type  Reset        Fields
+=======  ===========  ====  ===========  ========================================
+0x000    ID           RO    0x48494301   block identifier
+0x004    CTRL         RW    0            0 ADAPT, 1 CAL_TERM,
+                                         8 CAL_START (W1, reads 0),
+                                         9 TRAIN_START (W1, reads 0)
+0x008    STATUS       mix   0            0 UNDERRUN (W1C), 1 CLAMP (W1C),
+                                         2 CAL_DONE (W1C), 3 TRAIN_DONE (W1C),
+                                         8 CAL_BUSY (RO), 9 TRAIN_BUSY (RO)
+0x00C    STEP         RW    0x00000E0E   4:0 MU_CANCEL, 12:8 MU_EQ
+0x010    DELAY        RW    0x00000010   10:0 D, 21:16 FRAC
+0x014    GAIN_I       RW    0x00010000   17:0 signed, Q2.16
+0x018    GAIN_Q       RW    0            17:0 signed, Q2.16
+0x01C    NCO2_FREQ    RW    0            31:0 phase step of the square term
+0x020    NCO3_FREQ    RW    0            31:0 phase step of the cube term
+0x024    CAL_CFG      RW    0x00000801   7:0 CAL_ROUNDS, 13:8 CAL_STEP
+0x028    TRAIN_LEN    RW    0x00000200   9:0 N
+0x02C    TAPS         RO    T            7:0 CANCEL_TAPS
+0x030    RX_COUNT     RO    0            RX samples accepted since reset
+0x034    OBS_COUNT    RO    0            observation samples accepted
+0x100    CANCEL_COEF  RW    0            coefficient c at 0x100 + 8c (I) and
+                                         0x104 + 8c (Q), c = 0 .. 2T−1
+0x200    EQ_COEF      RW    unit tap 0   tap k at 0x200 + 8k (I), 0x204 + 8k (Q)
+0x0800   CAPTURE0     RW    none         sample i at 0x0800 + 4i, i < 512
+0x1000   CAPTURE1     RW    none         sample i at 0x1000 + 4i, i < 512
+=======  ===========  ====  ===========  ========================================
+
+Coefficients are 24-bit signed values in bits 23:0, read back sign-extended to
+32 bits. Canceller coefficient ``c`` is square tap ``c`` for ``c < T`` and cube
+tap ``c − T`` otherwise. ``GAIN_I`` and ``GAIN_Q`` read back their 18-bit field
+with bits 31:18 at 0. Fields that hold a count or a step keep the written value
+and are limited where they are used:
+
+* ``D`` outside 16 to 1500 is clamped to the nearer end when written, and sets
+  ``CLAMP``. ``FRAC`` keeps the written value.
+* ``CAL_ROUNDS`` of 0 runs one round. ``CAL_STEP`` of 0 makes no delay step.
+* ``N`` of 0 is taken as 1 and values above 512 as 512.
+* ``MU_CANCEL`` and ``MU_EQ`` of 0 apply the product unshifted.
+
+Capture memory words hold two samples, so a write of one sample reads the word,
+replaces its half and writes it back. A capture access while ``CAL_BUSY`` or
+``TRAIN_BUSY`` is 1 ends with an ERROR response and has no effect.
+
+Concurrent requests
+-------------------
+
+==========================================  ==================================
+Requests that meet                          Outcome
+==========================================  ==================================
+AHB capture access during calibration or    ERROR response, no effect
+training
+AHB write of a canceller coefficient and    the AHB write is kept and that
+an LMS step on it in the same cycle         step is lost
+AHB read of a coefficient during            the value before or after a step,
+adaptation                                  order free; I and Q are separate
+                                            words and may straddle a step
+AHB write of DELAY or GAIN and a            the calibration update is kept
+calibration update in the same cycle
+CAL_START while a calibration or a          ignored
+training run is busy, and TRAIN_START
+while either is busy
+A register write and a slot                 the new value applies from a
+                                            sample that is not specified;
+                                            write datapath registers while
+                                            the streams are held
+``clk_sel`` change during traffic           not allowed; the neighbors hold
+                                            the streams, and the block holds
+                                            its handshakes as specified in the
+                                            clocking section of the
+                                            specification
+``rst_n`` during an AHB access to the       ERROR response, no effect
+core, or with one waiting in the bridge
+``hresetn`` during an AHB access            the transfer ends; a write may or
+                                            may not take effect; the next
+                                            access is handled normally
+A stream transfer offered during a core     not accepted; tready is low
+reset
+==========================================  ==================================

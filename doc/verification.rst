@@ -1,0 +1,264 @@
+Verification
+============
+
+The top-level bench ``hic_tb`` (``tb/hic_tb.sv``) drives the block through its
+ports alone and checks it against the reference model. It instantiates ``hic``
+once as ``dut`` with its default parameters and reads the test cases that
+``model/gen_cases.py`` writes into ``tests/cases/<run>/``. Each output sample is
+compared bit-exactly with the model's word, each AHB response with the one that
+the command expects, and the stream and AHB protocols are checked in every
+cycle. The bench writes no files and uses no hierarchical reference into the
+design.
+
+Build and run
+-------------
+
+The bench is built by Verilator from the project's root, with the RTL files, the
+kit's cell models that the RTL instantiates and the SRAM model:
+
+.. code-block:: text
+
+   verilator --binary --timing -Wno-fatal --top-module hic_tb --Mdir build/tb/obj \
+       tb/hic_tb.sv tb/models/fakeram_256x64.sv rtl/*.sv \
+       $FLOW_HOME/platforms/asap7/verilog/stdcell/<cells used by the RTL>
+   build/tb/obj/Vhic_tb +test=workload +period_ns=0.8138
+
+A run passes when its last line is ``BENCH PASS``. Every failed check prints a
+line that starts with ``BENCH FAIL`` and gives the cycle, the time, the command
+and the values; a run stops after five failures.
+
+Run options
+-----------
+
+================  =========  ==================================================
+Plusarg           Default    Meaning
+================  =========  ==================================================
+``+test=NAME``    none       case directory ``tests/cases/NAME``
+``+mode=a|b``     ``a``      initial ``clk_sel``
+``+spacing=``     ``fixed``  ``fixed``: a sample every 5 cycles in mode A and 8
+                             in mode B; ``random``: 5 to 8 cycles, drawn per
+                             sample
+``+backpressure`` 0          percentage of cycles with ``rxo_tready`` low
+``+obs_lag=K``    0          observation sample offered K cycles after the RX
+                             sample that it is paired with
+``+seed=N``       1          seed of the bench's own random sequence
+``+period_ns=P``  0.8138     CLK_A period in ns
+================  =========  ==================================================
+
+None of the options changes the expected data: the model is sample-based, and
+the bench's timing only has to keep to the rules below.
+
+Clocks and sampling
+-------------------
+
+=========  ========  ==================================================
+Clock      Period    Notes
+=========  ========  ==================================================
+CLK_A      P         ``+period_ns``, first edge at 1 ps
+CLK_B      1.0173    first edge at 0.3127 ns, asynchronous to CLK_A
+HCLK       5.0       first edge at 1.1 ns
+SCAN_CLK   none      held at 0; ``scan_mode``, ``scan_en`` and ``scan_in``
+                     are 0
+=========  ========  ==================================================
+
+The streams are timed on the edges of the selected clock, which stands in for
+the core clock that the neighbors share. The bench drives its stream inputs
+50 ps after an edge and samples every stream port 100 ps after it, so that a
+transfer in cycle ``k`` is seen as ``tvalid`` and ``tready`` both high in that
+sample and completes at the edge that ends the cycle. Cycle numbers in the
+bench's messages and figures count edges of the selected clock. AHB inputs are
+driven 200 ps after an HCLK edge and sampled 2.2 ns after it. ``hready`` is
+``hreadyout``, since the block is the only slave.
+
+Stimulus
+--------
+
+Stream commands
+~~~~~~~~~~~~~~~
+
+``STREAM`` offers the next samples of ``rx.hex`` and ``obs.hex``. An RX sample
+is offered at most once per spacing, counted from the offer of the one before,
+so that the source keeps its rate and catches up after a stall; ``rxi_tvalid``
+then stays high with its data until the block takes it. Observation sample
+``j`` of a command is paired with RX sample ``j − E`` of the command, where
+``E`` is the excess of observation samples in it. The first ``E`` are offered
+at the spacing before the RX stream starts, and each paired one ``+obs_lag``
+cycles after its RX sample. RX sample ``i`` is not offered before the command's
+observation sample ``i + E − 2`` has been taken, so each observation sample is
+in no later than two RX samples after its partner. While no transfer is
+offered, ``tdata`` carries random words.
+
+Commands
+~~~~~~~~
+
+==============  ============================================================
+Command         Bench action
+==============  ============================================================
+``WRITE``       AHB write; OKAY required
+``READ``        AHB read; OKAY and the given data required
+``WRITE_ERROR`` AHB write; ERROR required
+``READ_ERROR``  AHB read; ERROR required
+``SIZE_ERROR``  AHB write of 0 with the given ``hsize``; ERROR required
+``STREAM``      feeds samples; argument bit 0 returns at once
+``WAIT_STREAM`` waits for a background ``STREAM``
+``DRAIN``       waits for every output due, at most 500 cycles
+``RESET_CORE``  ``rst_n`` low for 20 ns, starting ``offset + 1`` cycles after
+                the last RX handshake
+``RESET_BOTH``  as ``RESET_CORE``, with ``hresetn`` low for the same 20 ns
+``RESET_AHB``   AHB write, with ``hresetn`` low for 15 ns from ``offset``
+                HCLK cycles after its address phase; the next access starts
+                in the first HCLK cycle after ``hresetn`` rises
+``SWITCH``      ``clk_sel`` change with the streams idle, then 40 cycles of
+                the new clock
+``WAIT``        idles the given number of cycles
+``FIGURES``     ends the measurement window and prints the figures
+``END``         drains, checks that every expected word was received and
+                prints ``BENCH PASS`` when no check failed
+==============  ============================================================
+
+A register access that is not made during a background ``STREAM`` waits until
+20 cycles after the last stream transfer, so that the last slot's LMS step and
+the last observation slot have finished, as the model assumes.
+
+``rxo_tready`` is held low from the last RX handshake of a ``STREAM`` that is
+followed by a ``SWITCH``, or by a reset with argument bit 0 set. The output of
+that sample is therefore offered through the clock switch or the reset. The
+hold ends 40 cycles after the switch, or when ``rst_n`` rises.
+
+During a core reset the bench offers the next RX and observation samples with
+``tvalid`` high, and withdraws them when ``rst_n`` rises. Outputs not yet taken
+when ``rst_n`` falls are dropped, and the next output must be the word that the
+command names. While ``rst_n`` is low after ``RESET_CORE`` the bench reads the
+ID register, which must end with ERROR. After ``rst_n`` rises it waits 12.3 ns,
+the longest release time that the specification allows, before the next
+command.
+
+The first reset holds ``rst_n`` and ``hresetn`` low for 40 ns from 1 ns, with
+every clock running, and the checks start when they fall.
+
+Checks
+------
+
+=========================================  ==================================
+Check                                      Failure reported
+=========================================  ==================================
+every ``rxo`` transfer against            sample index, value received and
+``expect.hex``                             value expected
+no output without an RX sample waiting,   the output's data, or the counts
+every expected word received at the end
+``rxo_tvalid`` held, with ``rxo_tdata``   output index, old and new data
+unchanged, until taken
+``obs_tready``, ``rxi_tready`` and        the three levels
+``rxo_tvalid`` low in every cycle with
+``rst_n`` low
+``obs_tready`` and ``rxi_tready`` low in  the two levels
+the first 3 cycles after ``rst_n`` rises
+no stream transfer while ``rst_n`` is     the cycle
+low or a sample is offered in reset
+``rxi_tready`` and ``obs_tready`` each    the two cycles
+high at most once in any 5 cycles
+``obs_tready`` low while the observation  the lead
+leads by 512 samples or more
+RX latency at most 5 cycles               output index and latency
+AHB response as the command expects       address, data, response
+ERROR responses in two cycles, the first  address
+with ``hreadyout`` low
+reset segment lengths agree with the      next word named and words due
+model, at most 3 outputs dropped
+watchdog                                  5,000 cycles without progress,
+                                          200 HCLK cycles of ``hreadyout``
+                                          low, a ``DRAIN`` over 500 cycles,
+                                          or 2 ms of simulated time
+=========================================  ==================================
+
+The latency of an output is counted from the cycle of its RX handshake to the
+first cycle of its ``rxo_tvalid``. It is measured only when every earlier
+output had been taken by that handshake and ``rxo_tready`` stayed high since,
+so that backpressure and clock switches do not count.
+
+Figures
+-------
+
+``FIGURES`` prints the figures of the window from the first ``STREAM`` to that
+command. A run without ``FIGURES`` prints them at ``END`` when it uses fixed
+spacing and no backpressure.
+
+=============================  =============================================
+Figure                         Definition
+=============================  =============================================
+``cycles_per_sample_a``        mean number of CLK_A cycles between
+                               consecutive RX handshakes in mode A
+``cycles_per_sample_b``        the same in mode B, in CLK_B cycles
+``rx_latency_cycles``          largest latency measured in the window
+``cycles``                     selected-clock cycles of the whole run
+=============================  =============================================
+
+An interval between two RX handshakes counts when no other command ran between
+them, so that the bench's own pauses for register accesses and drains are left
+out. With the fixed spacing the source offers a sample every 5 or 8 cycles, and
+a mean above that is the block's.
+
+Runs
+----
+
+The review findings are numbered as in the design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Run (plusargs)
+     - Drives
+     - Checks, findings
+   * - ``+test=workload``
+     - mode A, 4,000 samples with tracking and both NCOs, then the canceller
+       coefficients read back
+     - bit-exact output and coefficients; ``cycles_per_sample_a`` and
+       ``rx_latency_cycles``; findings 1, 21, 22
+   * - ``+test=mode_b +mode=b``
+     - mode B, 3,000 samples with tracking
+     - bit-exact; ``cycles_per_sample_b``; findings 1, 21
+   * - ``+test=switch``
+     - traffic, A to B, traffic, B to A, traffic, one segment; an output held
+       through each switch
+     - bit-exact continuation; output valid and data held through the switch;
+       findings 8, 21, 23
+   * - ``+test=training``
+     - reference loaded into capture memory 1, training run with the streams
+       held, capture accesses during the run
+     - ERROR during training, TRAIN_DONE, equalizer taps bit-exact; findings 2,
+       17, 21
+   * - ``+test=calibration``
+     - calibration from a delay and gain error, on the square and the cube
+       term, and one driven to a clamp
+     - DELAY, GAIN_I, GAIN_Q, STATUS and CLAMP as the model; findings 4, 12, 15
+   * - ``+test=registers``
+     - reset values, every RW field, W1 and W1C bits, D clamping, other sizes,
+       coefficients, adjacent capture samples, unmapped addresses
+     - read values and responses; findings 3, 15
+   * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+7``
+     - from a random start, ``rst_n`` alone in each cycle of a slot with and
+       without ``rxo_tready`` held, ``hresetn`` alone during a transfer,
+       both together, tracking enabled at once after each core reset
+     - handshakes gated in reset, no transfer in reset, ERROR during a core
+       reset, an access in the first HCLK cycle after ``hresetn``, reset
+       values, bit-exact after each reset; findings 5, 6, 7
+   * - ``+test=backpressure +spacing=random +backpressure=30 +seed=3``
+     - tracking traffic with random slot spacing of 5 to 8 cycles and 30%
+       of cycles with ``rxo_tready`` low
+     - bit-exact, so each step is first used by est(n + 3) at any spacing;
+       findings 1, 13, 21, 22
+   * - ``+test=underrun``
+     - the observation stream stops while RX continues
+     - UNDERRUN set and cleared, bit-exact output from zero history; finding 20
+   * - ``+test=fullscale``
+     - full-scale inputs on both streams
+     - every saturation bit-exact; finding 14
+   * - ``+test=late_obs +mode=b +obs_lag=3``
+     - each observation sample 3 cycles after its RX sample in mode B, and a
+       core reset with the observation one sample late
+     - bit-exact pairing by sample number; findings 16, 20, 22
+
+The clock phase widths at a switch and at a reset (findings 6 and 8), gate-level
+runs from random memory contents (findings 5 and 7) and scan shift are checked
+outside this bench.

@@ -30,20 +30,20 @@ and the values; a run stops after five failures.
 Run options
 -----------
 
-================  =========  ==================================================
-Plusarg           Default    Meaning
-================  =========  ==================================================
-``+test=NAME``    none       case directory ``tests/cases/NAME``
-``+mode=a|b``     ``a``      initial ``clk_sel``
-``+spacing=``     ``fixed``  ``fixed``: a sample every 5 cycles in mode A and 8
-                             in mode B; ``random``: 5 to 8 cycles, drawn per
-                             sample
-``+backpressure`` 0          percentage of cycles with ``rxo_tready`` low
-``+obs_lag=K``    0          observation sample offered K cycles after the RX
-                             sample that it is paired with
-``+seed=N``       1          seed of the bench's own random sequence
-``+period_ns=P``  0.8138     CLK_A period in ns
-================  =========  ==================================================
+====================  =========  ==============================================
+Plusarg               Default    Meaning
+====================  =========  ==============================================
+``+test=NAME``        none       case directory ``tests/cases/NAME``
+``+mode=a|b``         ``a``      initial ``clk_sel``
+``+spacing=S``        ``fixed``  ``fixed``: a sample every 5 cycles in mode A
+                                 and 8 in mode B; ``random``: 5 to 8 cycles,
+                                 drawn per sample
+``+backpressure=N``   0          percentage of cycles with ``rxo_tready`` low
+``+obs_lag=K``        0          observation sample offered K cycles after the
+                                 RX sample that it is paired with
+``+seed=N``           1          seed of the bench's own random sequence
+``+period_ns=P``      0.8138     CLK_A period in ns
+====================  =========  ==============================================
 
 None of the options changes the expected data: the model is sample-based, and
 the bench's timing only has to keep to the rules below.
@@ -54,9 +54,9 @@ Clocks and sampling
 =========  ========  ==================================================
 Clock      Period    Notes
 =========  ========  ==================================================
-CLK_A      P         ``+period_ns``, first edge at 1 ps
-CLK_B      1.0173    first edge at 0.3127 ns, asynchronous to CLK_A
-HCLK       5.0       first edge at 1.1 ns
+CLK_A      P         ``+period_ns``; toggles from 1 ps on
+CLK_B      1.0173    toggles from 0.3127 ns on, asynchronous to CLK_A
+HCLK       5.0       toggles from 1.1 ns on
 SCAN_CLK   none      held at 0; ``scan_mode``, ``scan_en`` and ``scan_in``
                      are 0
 =========  ========  ==================================================
@@ -82,8 +82,8 @@ so that the source keeps its rate and catches up after a stall; ``rxi_tvalid``
 then stays high with its data until the block takes it. Observation sample
 ``j`` of a command is paired with RX sample ``j − E`` of the command, where
 ``E`` is the excess of observation samples in it. The first ``E`` are offered
-at the spacing before the RX stream starts, and each paired one ``+obs_lag``
-cycles after its RX sample. RX sample ``i`` is not offered before the command's
+first, at the spacing, and each paired one ``+obs_lag`` cycles after its RX
+sample. RX sample ``i`` is not offered before the command's
 observation sample ``i + E − 2`` has been taken, so each observation sample is
 in no later than two RX samples after its partner. While no transfer is
 offered, ``tdata`` carries random words.
@@ -91,30 +91,30 @@ offered, ``tdata`` carries random words.
 Commands
 ~~~~~~~~
 
-==============  ============================================================
-Command         Bench action
-==============  ============================================================
-``WRITE``       AHB write; OKAY required
-``READ``        AHB read; OKAY and the given data required
-``WRITE_ERROR`` AHB write; ERROR required
-``READ_ERROR``  AHB read; ERROR required
-``SIZE_ERROR``  AHB write of 0 with the given ``hsize``; ERROR required
-``STREAM``      feeds samples; argument bit 0 returns at once
-``WAIT_STREAM`` waits for a background ``STREAM``
-``DRAIN``       waits for every output due, at most 500 cycles
-``RESET_CORE``  ``rst_n`` low for 20 ns, starting ``offset + 1`` cycles after
-                the last RX handshake
-``RESET_BOTH``  as ``RESET_CORE``, with ``hresetn`` low for the same 20 ns
-``RESET_AHB``   AHB write, with ``hresetn`` low for 15 ns from ``offset``
-                HCLK cycles after its address phase; the next access starts
-                in the first HCLK cycle after ``hresetn`` rises
-``SWITCH``      ``clk_sel`` change with the streams idle, then 40 cycles of
-                the new clock
-``WAIT``        idles the given number of cycles
-``FIGURES``     ends the measurement window and prints the figures
-``END``         drains, checks that every expected word was received and
-                prints ``BENCH PASS`` when no check failed
-==============  ============================================================
+=================  =========================================================
+Command            Bench action
+=================  =========================================================
+``WRITE``          AHB write; OKAY required
+``READ``           AHB read; OKAY and the given data required
+``WRITE_ERROR``    AHB write; ERROR required
+``READ_ERROR``     AHB read; ERROR required
+``SIZE_ERROR``     AHB write of 0 with the given ``hsize``; ERROR required
+``STREAM``         feeds samples; argument bit 0 returns at once
+``WAIT_STREAM``    waits for a background ``STREAM``
+``DRAIN``          waits for every output due, at most 500 cycles
+``RESET_CORE``     ``rst_n`` low for 20 ns, starting ``offset + 1`` cycles after
+                   the last RX handshake
+``RESET_BOTH``     as ``RESET_CORE``, with ``hresetn`` low for the same 20 ns
+``RESET_AHB``      AHB write, with ``hresetn`` low for 15 ns from ``offset``
+                   HCLK cycles after its address phase; the next access starts
+                   in the first HCLK cycle after ``hresetn`` rises
+``SWITCH``         ``clk_sel`` change with the streams idle, then 40 cycles of
+                   the new clock
+``WAIT``           idles the given number of cycles
+``FIGURES``        ends the measurement window and prints the figures
+``END``            drains, checks that every expected word was received and
+                   prints ``BENCH PASS`` when no check failed
+=================  =========================================================
 
 A register access that is not made during a background ``STREAM`` waits until
 20 cycles after the last stream transfer, so that the last slot's LMS step and
@@ -133,43 +133,48 @@ ID register, which must end with ERROR. After ``rst_n`` rises it waits 12.3 ns,
 the longest release time that the specification allows, before the next
 command.
 
-The first reset holds ``rst_n`` and ``hresetn`` low for 40 ns from 1 ns, with
-every clock running, and the checks start when they fall.
+The first reset holds ``rst_n`` and ``hresetn`` low for 40 ns from 1 ns, and
+every clock runs before either rises. The checks start when they fall.
 
 Checks
 ------
 
-=========================================  ==================================
-Check                                      Failure reported
-=========================================  ==================================
-every ``rxo`` transfer against            sample index, value received and
-``expect.hex``                             value expected
-no output without an RX sample waiting,   the output's data, or the counts
-every expected word received at the end
-``rxo_tvalid`` held, with ``rxo_tdata``   output index, old and new data
-unchanged, until taken
-``obs_tready``, ``rxi_tready`` and        the three levels
-``rxo_tvalid`` low in every cycle with
-``rst_n`` low
-``obs_tready`` and ``rxi_tready`` low in  the two levels
-the first 3 cycles after ``rst_n`` rises
-no stream transfer while ``rst_n`` is     the cycle
-low or a sample is offered in reset
-``rxi_tready`` and ``obs_tready`` each    the two cycles
-high at most once in any 5 cycles
-``obs_tready`` low while the observation  the lead
-leads by 512 samples or more
-RX latency at most 5 cycles               output index and latency
-AHB response as the command expects       address, data, response
-ERROR responses in two cycles, the first  address
-with ``hreadyout`` low
-reset segment lengths agree with the      next word named and words due
-model, at most 3 outputs dropped
-watchdog                                  5,000 cycles without progress,
-                                          200 HCLK cycles of ``hreadyout``
-                                          low, a ``DRAIN`` over 500 cycles,
-                                          or 2 ms of simulated time
-=========================================  ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Check
+     - Failure reported
+   * - every ``rxo`` transfer against ``expect.hex``
+     - sample index, value received and value expected
+   * - no output without an RX sample waiting for it; every expected word received at the end
+     - the output's data, or the counts
+   * - ``rxo_tvalid`` held, with ``rxo_tdata`` unchanged, until taken
+     - output index, old and new data
+   * - ``obs_tready``, ``rxi_tready`` and ``rxo_tvalid`` low in every cycle with ``rst_n`` low
+     - the three levels
+   * - ``obs_tready`` and ``rxi_tready`` low in the first 3 cycles after ``rst_n`` rises
+     - the two levels
+   * - ``obs_tready`` and ``rxi_tready`` low in cycles 7 to 16 of the new clock after a ``clk_sel`` change
+     - the two levels and the cycle
+   * - no stream transfer while ``rst_n`` is low or a sample is offered in reset
+     - the cycle
+   * - ``rxi_tready`` and ``obs_tready`` each high at most once in any 5 cycles of one clock
+     - the two cycles
+   * - ``obs_tready`` low while the observation leads by 512 samples or more
+     - the lead
+   * - RX latency at most 5 cycles
+     - output index and latency
+   * - AHB response as the command expects; ERROR during a core reset
+     - address, data, response
+   * - ERROR responses in two cycles, the first with ``hreadyout`` low
+     - address
+   * - reset segment lengths agree with the model, at most 3 outputs dropped
+     - next word named and words due
+   * - ``scan_out`` is 0 while ``scan_mode`` is 0
+     - the value
+   * - watchdog
+     - 5,000 cycles without progress, 200 HCLK cycles of ``hready`` or ``hreadyout`` low, a ``DRAIN`` over 500 cycles, or 2 ms of simulated time
 
 The latency of an output is counted from the cycle of its RX handshake to the
 first cycle of its ``rxo_tvalid``. It is measured only when every earlier
@@ -187,8 +192,10 @@ spacing and no backpressure.
 Figure                         Definition
 =============================  =============================================
 ``cycles_per_sample_a``        mean number of CLK_A cycles between
-                               consecutive RX handshakes in mode A
-``cycles_per_sample_b``        the same in mode B, in CLK_B cycles
+                               consecutive RX handshakes while CLK_A is
+                               selected
+``cycles_per_sample_b``        the same while CLK_B is selected, in CLK_B
+                               cycles
 ``rx_latency_cycles``          largest latency measured in the window
 ``cycles``                     selected-clock cycles of the whole run
 =============================  =============================================
@@ -221,8 +228,8 @@ The review findings are numbered as in the design review.
    * - ``+test=switch``
      - traffic, A to B, traffic, B to A, traffic, one segment; an output held
        through each switch
-     - bit-exact continuation; output valid and data held through the switch;
-       findings 8, 21, 23
+     - bit-exact continuation; ready outputs held low after the change; output
+       valid and data held through the switch; findings 8, 21, 23
    * - ``+test=training``
      - reference loaded into capture memory 1, training run with the streams
        held, capture accesses during the run

@@ -1,0 +1,1007 @@
+`timescale 1ns/1ps
+
+module hic_tb;
+
+  // command opcodes
+  localparam int WRITE = 'h01;
+  localparam int READ = 'h02;
+  localparam int WRITE_ERROR = 'h03;
+  localparam int READ_ERROR = 'h04;
+  localparam int STREAM = 'h05;
+  localparam int WAIT_STREAM = 'h06;
+  localparam int DRAIN = 'h07;
+  localparam int RESET_CORE = 'h08;
+  localparam int RESET_AHB = 'h09;
+  localparam int RESET_BOTH = 'h0A;
+  localparam int SWITCH = 'h0B;
+  localparam int WAIT = 'h0C;
+  localparam int FIGURES = 'h0D;
+  localparam int END = 'h0E;
+  localparam int SIZE_ERROR = 'h0F;
+
+  // timing of the block and its neighbors
+  localparam real CLOCK_B_NS = 1.0173;
+  localparam real HCLK_NS = 5.0;
+  localparam real CORE_RESET_NS = 20.0;
+  localparam real AHB_RESET_NS = 15.0;
+  localparam real CORE_RELEASE_NS = 12.3;
+  localparam int LATENCY_LIMIT = 5;
+  localparam int SLOT_CYCLES = 5;
+  localparam int LEAD_LIMIT = 512;
+  localparam int QUIET_CYCLES = 3;
+  localparam int SWITCH_QUIET_FROM = 7;
+  localparam int SWITCH_QUIET_UNTIL = 16;
+
+  // bench limits
+  localparam int SETTLE_CYCLES = 20;
+  localparam int SWITCH_CYCLES = 40;
+  localparam int DRAIN_CYCLES = 500;
+  localparam int WATCHDOG_CYCLES = 5000;
+  localparam int AHB_TIMEOUT_CYCLES = 200;
+  localparam real TIME_LIMIT_NS = 2000000.0;
+  localparam int FAILURE_LIMIT = 5;
+
+  // ports
+  logic clk_a = 1'b0;
+  logic clk_b = 1'b0;
+  logic clk_sel = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
+  logic [31:0] obs_tdata = '0;
+  logic obs_tvalid = 1'b0;
+  logic obs_tready;
+  logic [31:0] rxi_tdata = '0;
+  logic rxi_tvalid = 1'b0;
+  logic rxi_tready;
+  logic [31:0] rxo_tdata;
+  logic rxo_tvalid;
+  logic rxo_tready = 1'b0;
+  logic hsel = 1'b0;
+  logic [12:0] haddr = '0;
+  logic [1:0] htrans = '0;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = 3'd2;
+  logic [31:0] hwdata = '0;
+  logic hready;
+  logic [31:0] hrdata;
+  logic hreadyout;
+  logic hresp;
+  logic scan_clk = 1'b0;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  // the block is the only slave
+  assign hready = hreadyout;
+
+  hic dut (
+    .clk_a     (clk_a),
+    .clk_b     (clk_b),
+    .clk_sel   (clk_sel),
+    .hclk      (hclk),
+    .rst_n     (rst_n),
+    .hresetn   (hresetn),
+    .obs_tdata (obs_tdata),
+    .obs_tvalid(obs_tvalid),
+    .obs_tready(obs_tready),
+    .rxi_tdata (rxi_tdata),
+    .rxi_tvalid(rxi_tvalid),
+    .rxi_tready(rxi_tready),
+    .rxo_tdata (rxo_tdata),
+    .rxo_tvalid(rxo_tvalid),
+    .rxo_tready(rxo_tready),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hrdata    (hrdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .scan_clk  (scan_clk),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // run options
+  string test_name = "";
+  string case_directory = "";
+  string mode_name = "a";
+  string spacing_name = "fixed";
+  real period_a = 0.8138;
+  int backpressure = 0;
+  int obs_lag = 0;
+  int seed = 1;
+  logic random_spacing = 1'b0;
+  logic start_in_b = 1'b0;
+
+  // case data
+  int unsigned obs_words[$];
+  int unsigned rx_words[$];
+  int unsigned expect_words[$];
+  int unsigned command_words[$];
+
+  // bench state
+  int failures = 0;
+  int cycle = 0;
+  int progress_cycle = 0;
+  int command_index = 0;
+  int command_opcode = 0;
+  logic checks_on = 1'b0;
+  int unsigned random_state = 32'h1234_5678;
+  event cycle_event;
+  real drive_time = -1.0;
+  logic cycle_select = 1'b0;
+
+  // stream job
+  logic job_active = 1'b0;
+  int job_rx_count = 0;
+  int job_obs_count = 0;
+  int job_extra = 0;
+  int job_rx_offered = 0;
+  int job_obs_offered = 0;
+  int job_rx_done = 0;
+  int job_obs_done = 0;
+  logic job_hold_after = 1'b0;
+  int rx_offer_cycles[];
+  logic rx_offering = 1'b0;
+  logic obs_offering = 1'b0;
+  int rx_position = 0;
+  int obs_position = 0;
+  int next_rx_cycle = 0;
+  int next_obs_cycle = 0;
+  logic offer_in_reset = 1'b0;
+  logic output_hold = 1'b0;
+
+  // output checking
+  int expect_index = 0;
+  int outputs_due = 0;
+  int pending_cycles[$];
+  logic pending_clean[$];
+  logic head_seen = 1'b0;
+  int last_ready_low_cycle = 0;
+  int rx_since_reset = 0;
+  int obs_since_reset = 0;
+  int last_rx_cycle = 0;
+  int last_stream_cycle = 0;
+  int last_rxi_ready_cycle = -100;
+  int last_obs_ready_cycle = -100;
+  logic last_rxi_ready_select = 1'b0;
+  logic last_obs_ready_select = 1'b0;
+  int quiet_until_cycle = -1;
+  int switch_cycle = -100;
+  int outputs_checked = 0;
+  int ahb_accesses = 0;
+
+  // figures
+  logic window_open = 1'b0;
+  logic window_done = 1'b0;
+  logic interval_open = 1'b0;
+  longint interval_sum[2] = '{0, 0};
+  int interval_count[2] = '{0, 0};
+  int latency_max = 0;
+  int latency_count = 0;
+
+  // values of the last cycle, taken after every driver has settled
+  int sampled_cycle = 0;
+  logic sampled_checks_on = 1'b0;
+  logic sampled_rst_n = 1'b1;
+  logic sampled_select = 1'b0;
+  logic sampled_offer_in_reset = 1'b0;
+  logic driving_offer_in_reset = 1'b0;
+  logic sampled_obs_tvalid = 1'b0;
+  logic sampled_obs_tready = 1'b0;
+  logic sampled_rxi_tvalid = 1'b0;
+  logic sampled_rxi_tready = 1'b0;
+  logic sampled_rxo_tvalid = 1'b0;
+  logic sampled_rxo_tready = 1'b0;
+  logic [31:0] sampled_rxo_tdata = '0;
+  logic [15:0] sampled_scan_out = '0;
+  logic previous_rst_n = 1'b1;
+  logic previous_rxo_tvalid = 1'b0;
+  logic previous_rxo_tready = 1'b0;
+  logic [31:0] previous_rxo_tdata = '0;
+
+  // ahb master
+  logic ahb_abort = 1'b0;
+  real ahb_start_time = -1.0;
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL cycle %0d, %0.3f ns, command %0d: %s", cycle, $realtime, command_index, message);
+    failures++;
+    if (failures >= FAILURE_LIMIT) begin
+      $display("BENCH FAIL stopped after %0d failures", failures);
+      $finish;
+    end
+  endfunction
+
+  function automatic void stop(input string message);
+    $display("BENCH FAIL cycle %0d, %0.3f ns, command %0d: %s", cycle, $realtime, command_index, message);
+    $finish;
+  endfunction
+
+  // xorshift, so that the timing pattern depends on the seed alone
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int spacing();
+    if (random_spacing) begin
+      return SLOT_CYCLES + int'(next_random() % 4);
+    end
+    return clk_sel ? 8 : SLOT_CYCLES;
+  endfunction
+
+  task automatic load_words(input string name, output int unsigned words[$]);
+    string path;
+    int file;
+    int unsigned count;
+    int unsigned value;
+    path = {case_directory, "/", name};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      stop($sformatf("cannot open %s", path));
+    end
+    if ($fscanf(file, "%h", count) != 1) begin
+      stop($sformatf("%s has no word count", path));
+    end
+    for (int i = 0; i < int'(count); i++) begin
+      if ($fscanf(file, "%h", value) != 1) begin
+        stop($sformatf("%s ends after %0d of %0d words", path, i, count));
+      end
+      words.push_back(value);
+    end
+    $fclose(file);
+  endtask
+
+  // run options
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      stop("no +test=NAME given");
+    end
+    void'($value$plusargs("mode=%s", mode_name));
+    void'($value$plusargs("spacing=%s", spacing_name));
+    void'($value$plusargs("backpressure=%d", backpressure));
+    void'($value$plusargs("obs_lag=%d", obs_lag));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_a));
+    if (mode_name != "a" && mode_name != "b") begin
+      stop($sformatf("+mode=%s is neither a nor b", mode_name));
+    end
+    if (spacing_name != "fixed" && spacing_name != "random") begin
+      stop($sformatf("+spacing=%s is neither fixed nor random", spacing_name));
+    end
+    if (backpressure < 0 || backpressure > 90 || obs_lag < 0 || obs_lag > 8 || period_a <= 0.2) begin
+      stop("timing option out of range");
+    end
+    start_in_b = mode_name == "b";
+    random_spacing = spacing_name == "random";
+    clk_sel = start_in_b;
+    random_state = 32'h9E37_79B9 ^ seed;
+    if (random_state == 0) begin
+      random_state = 32'h1234_5678;
+    end
+    case_directory = {"tests/cases/", test_name};
+    $display("hic_tb: test %s, mode %s, spacing %s, backpressure %0d%%, obs_lag %0d, seed %0d, clk_a period %0.4f ns",
+             test_name, mode_name, spacing_name, backpressure, obs_lag, seed, period_a);
+  end
+
+  // clocks
+  initial begin
+    #0.001;
+    forever begin
+      #(period_a / 2.0) clk_a = ~clk_a;
+    end
+  end
+
+  // clk_b starts at an offset that is no multiple of either period, since the two clocks are asynchronous
+  initial begin
+    #0.3127;
+    forever begin
+      #(CLOCK_B_NS / 2.0) clk_b = ~clk_b;
+    end
+  end
+
+  initial begin
+    #1.1;
+    forever begin
+      #(HCLK_NS / 2.0) hclk = ~hclk;
+    end
+  end
+
+  initial begin
+    #(TIME_LIMIT_NS);
+    stop("watchdog: simulation time limit reached");
+  end
+
+  // cycle process: one pass per edge of the selected clock
+  initial begin
+    #0.002;
+    forever begin
+      cycle_select = clk_sel;
+      if (cycle_select) begin
+        @(posedge clk_b);
+      end else begin
+        @(posedge clk_a);
+      end
+      cycle++;
+      #0.05;
+      if (sampled_checks_on) begin
+        check_cycle();
+      end
+      drive_cycle();
+      if (cycle - progress_cycle > WATCHDOG_CYCLES) begin
+        stop($sformatf("watchdog: no progress for %0d cycles in command %0d (opcode %0d); RX %0d of %0d and observation %0d of %0d accepted, %0d outputs due, %0d taken",
+                       WATCHDOG_CYCLES, command_index, command_opcode, job_rx_done, job_rx_count,
+                       job_obs_done, job_obs_count, outputs_due, expect_index));
+      end
+      drive_time = $realtime;
+      -> cycle_event;
+      #0.05;
+      sample_cycle();
+    end
+  end
+
+  function automatic void sample_cycle();
+    sampled_cycle = cycle;
+    sampled_checks_on = checks_on;
+    sampled_rst_n = rst_n;
+    sampled_select = cycle_select;
+    sampled_offer_in_reset = driving_offer_in_reset;
+    sampled_obs_tvalid = obs_tvalid;
+    sampled_obs_tready = obs_tready;
+    sampled_rxi_tvalid = rxi_tvalid;
+    sampled_rxi_tready = rxi_tready;
+    sampled_rxo_tvalid = rxo_tvalid;
+    sampled_rxo_tready = rxo_tready;
+    sampled_rxo_tdata = rxo_tdata;
+    sampled_scan_out = scan_out;
+  endfunction
+
+  function automatic void check_cycle();
+    int c;
+    logic obs_handshake;
+    logic rx_handshake;
+    logic output_handshake;
+    c = sampled_cycle;
+    obs_handshake = sampled_obs_tvalid && sampled_obs_tready;
+    rx_handshake = sampled_rxi_tvalid && sampled_rxi_tready;
+    output_handshake = sampled_rxo_tvalid && sampled_rxo_tready;
+
+    // handshakes gated in reset
+    if (!sampled_rst_n) begin
+      if (sampled_obs_tready || sampled_rxi_tready || sampled_rxo_tvalid) begin
+        fail($sformatf("obs_tready %b, rxi_tready %b, rxo_tvalid %b while rst_n is low",
+                       sampled_obs_tready, sampled_rxi_tready, sampled_rxo_tvalid));
+      end
+    end else if (c <= quiet_until_cycle && (sampled_obs_tready || sampled_rxi_tready)) begin
+      fail($sformatf("obs_tready %b, rxi_tready %b within %0d cycles of rst_n rising",
+                     sampled_obs_tready, sampled_rxi_tready, QUIET_CYCLES));
+    end
+    if (sampled_scan_out != 16'h0000) begin
+      fail($sformatf("scan_out %04h while scan_mode is 0", sampled_scan_out));
+    end
+
+    // clock switch hold, from the latest cycle in which the core can have seen clk_sel
+    if (c >= switch_cycle + SWITCH_QUIET_FROM && c <= switch_cycle + SWITCH_QUIET_UNTIL
+        && (sampled_obs_tready || sampled_rxi_tready)) begin
+      fail($sformatf("obs_tready %b, rxi_tready %b in cycle %0d after the clk_sel change",
+                     sampled_obs_tready, sampled_rxi_tready, c - switch_cycle));
+    end
+    if (!sampled_rst_n || sampled_offer_in_reset) begin
+      if (obs_handshake || rx_handshake || output_handshake) begin
+        fail("a stream transfer completed during a core reset");
+      end
+      obs_handshake = 1'b0;
+      rx_handshake = 1'b0;
+      output_handshake = 1'b0;
+    end
+
+    // ready spacing and observation lead
+    // the core runs on the old clock for a few cycles after a switch, so cycles of two clocks are not compared
+    if (sampled_rxi_tready) begin
+      if (c - last_rxi_ready_cycle < SLOT_CYCLES && last_rxi_ready_select == sampled_select) begin
+        fail($sformatf("rxi_tready high in cycles %0d and %0d", last_rxi_ready_cycle, c));
+      end
+      last_rxi_ready_cycle = c;
+      last_rxi_ready_select = sampled_select;
+    end
+    if (sampled_obs_tready) begin
+      if (c - last_obs_ready_cycle < SLOT_CYCLES && last_obs_ready_select == sampled_select) begin
+        fail($sformatf("obs_tready high in cycles %0d and %0d", last_obs_ready_cycle, c));
+      end
+      last_obs_ready_cycle = c;
+      last_obs_ready_select = sampled_select;
+      if (obs_since_reset - rx_since_reset >= LEAD_LIMIT) begin
+        fail($sformatf("obs_tready high with the observation %0d samples ahead", obs_since_reset - rx_since_reset));
+      end
+    end
+
+    // output valid held until taken
+    if (previous_rxo_tvalid && !previous_rxo_tready && previous_rst_n && sampled_rst_n) begin
+      if (!sampled_rxo_tvalid) begin
+        fail($sformatf("rxo_tvalid fell before output %0d was taken", expect_index));
+      end else if (sampled_rxo_tdata != previous_rxo_tdata) begin
+        fail($sformatf("rxo_tdata changed from %08h to %08h before output %0d was taken",
+                       previous_rxo_tdata, sampled_rxo_tdata, expect_index));
+      end
+    end
+    previous_rst_n = sampled_rst_n;
+    previous_rxo_tvalid = sampled_rxo_tvalid;
+    previous_rxo_tready = sampled_rxo_tready;
+    previous_rxo_tdata = sampled_rxo_tdata;
+
+    // output latency
+    if (sampled_rst_n && !sampled_offer_in_reset && sampled_rxo_tvalid && !head_seen) begin
+      if (pending_cycles.size() == 0) begin
+        fail($sformatf("rxo_tvalid high with %08h and no RX sample waiting for its output", sampled_rxo_tdata));
+      end else begin
+        int rx_cycle;
+        logic clean;
+        int latency;
+        rx_cycle = pending_cycles.pop_front();
+        clean = pending_clean.pop_front();
+        latency = c - rx_cycle;
+        if (clean && last_ready_low_cycle < rx_cycle) begin
+          if (latency > LATENCY_LIMIT) begin
+            fail($sformatf("output %0d appeared %0d cycles after its RX handshake", expect_index, latency));
+          end
+          if (window_open) begin
+            latency_count++;
+            if (latency > latency_max) begin
+              latency_max = latency;
+            end
+          end
+        end
+      end
+      head_seen = 1'b1;
+    end
+    if (!sampled_rxo_tready) begin
+      last_ready_low_cycle = c;
+    end
+
+    // output data
+    if (output_handshake) begin
+      if (expect_index >= outputs_due) begin
+        fail($sformatf("output %08h taken with no RX sample waiting for it", sampled_rxo_tdata));
+      end else if (expect_index >= expect_words.size()) begin
+        fail($sformatf("output %0d is beyond the %0d expected words", expect_index, expect_words.size()));
+      end else if (sampled_rxo_tdata != expect_words[expect_index]) begin
+        fail($sformatf("rxo sample %0d: got %08h, expected %08h",
+                       expect_index, sampled_rxo_tdata, expect_words[expect_index]));
+      end
+      expect_index++;
+      outputs_checked++;
+      head_seen = 1'b0;
+      progress_cycle = cycle;
+    end
+
+    // accepted inputs
+    if (obs_handshake) begin
+      obs_position++;
+      job_obs_done++;
+      obs_offering = 1'b0;
+      obs_since_reset++;
+      last_stream_cycle = c;
+      progress_cycle = cycle;
+    end
+    if (rx_handshake) begin
+      rx_position++;
+      job_rx_done++;
+      rx_offering = 1'b0;
+      rx_since_reset++;
+      pending_cycles.push_back(c);
+      pending_clean.push_back(expect_index == outputs_due);
+      outputs_due++;
+      if (window_open && interval_open) begin
+        interval_sum[sampled_select] += longint'(c) - longint'(last_rx_cycle);
+        interval_count[sampled_select]++;
+      end
+      interval_open = 1'b1;
+      last_rx_cycle = c;
+      last_stream_cycle = c;
+      if (job_rx_done == job_rx_count && job_hold_after) begin
+        output_hold = 1'b1;
+      end
+      progress_cycle = cycle;
+    end
+    if (job_active && job_rx_done == job_rx_count && job_obs_done == job_obs_count) begin
+      job_active = 1'b0;
+    end
+  endfunction
+
+  // observation samples of the command that must be in before RX sample i is offered
+  function automatic int obs_needed(input int i);
+    int needed;
+    needed = i + job_extra - 1;
+    if (needed < 0) begin
+      return 0;
+    end
+    return needed < job_obs_count ? needed : job_obs_count;
+  endfunction
+
+  function automatic logic obs_due();
+    int j;
+    j = job_obs_offered;
+    if (j < job_extra) begin
+      return cycle >= next_obs_cycle;
+    end
+    j = j - job_extra;
+    return j < job_rx_offered && cycle >= rx_offer_cycles[j] + obs_lag;
+  endfunction
+
+  function automatic void drive_cycle();
+    driving_offer_in_reset = offer_in_reset;
+    if (offer_in_reset) begin
+      rxi_tvalid = 1'b1;
+      rxi_tdata = rx_position < rx_words.size() ? rx_words[rx_position] : next_random();
+      obs_tvalid = 1'b1;
+      obs_tdata = obs_position < obs_words.size() ? obs_words[obs_position] : next_random();
+    end else begin
+      if (job_active && !rx_offering && job_rx_offered < job_rx_count && cycle >= next_rx_cycle
+          && job_obs_done >= obs_needed(job_rx_offered)) begin
+        if (rx_position >= rx_words.size()) begin
+          stop($sformatf("rx.hex holds %0d samples and the commands need more", rx_words.size()));
+        end
+        rx_offering = 1'b1;
+        rx_offer_cycles[job_rx_offered] = cycle;
+        next_rx_cycle = cycle + spacing();
+        job_rx_offered++;
+      end
+      if (job_active && !obs_offering && job_obs_offered < job_obs_count && obs_due()) begin
+        if (obs_position >= obs_words.size()) begin
+          stop($sformatf("obs.hex holds %0d samples and the commands need more", obs_words.size()));
+        end
+        obs_offering = 1'b1;
+        job_obs_offered++;
+        next_obs_cycle = cycle + spacing();
+      end
+      rxi_tvalid = rx_offering;
+      rxi_tdata = rx_offering ? rx_words[rx_position] : next_random();
+      obs_tvalid = obs_offering;
+      obs_tdata = obs_offering ? obs_words[obs_position] : next_random();
+    end
+    if (output_hold) begin
+      rxo_tready = 1'b0;
+    end else if (backpressure > 0) begin
+      rxo_tready = int'(next_random() % 100) >= backpressure;
+    end else begin
+      rxo_tready = 1'b1;
+    end
+  endfunction
+
+  task automatic next_cycle();
+    @(cycle_event);
+  endtask
+
+  task automatic align_cycle();
+    real now;
+    now = $realtime;
+    if (now - drive_time > 0.001 || now - drive_time < -0.001) begin
+      next_cycle();
+    end
+  endtask
+
+  task automatic wait_job();
+    while (job_active) begin
+      next_cycle();
+    end
+  endtask
+
+  // the last slot's step and the last observation slot finish before a register access
+  task automatic settle();
+    wait_job();
+    while (cycle < last_stream_cycle + SETTLE_CYCLES) begin
+      next_cycle();
+    end
+  endtask
+
+  task automatic drain();
+    int start;
+    wait_job();
+    start = cycle;
+    while (expect_index < outputs_due) begin
+      if (cycle - start > DRAIN_CYCLES) begin
+        stop($sformatf("drain: %0d outputs still missing after %0d cycles", outputs_due - expect_index, DRAIN_CYCLES));
+      end
+      next_cycle();
+    end
+  endtask
+
+  task automatic start_job(input int rx_count, input int obs_count, input logic hold_after);
+    job_rx_count = rx_count;
+    job_obs_count = obs_count;
+    job_extra = obs_count > rx_count ? obs_count - rx_count : 0;
+    job_rx_offered = 0;
+    job_obs_offered = 0;
+    job_rx_done = 0;
+    job_obs_done = 0;
+    job_hold_after = hold_after;
+    rx_offer_cycles = new[rx_count > 0 ? rx_count : 1];
+    job_active = rx_count > 0 || obs_count > 0;
+  endtask
+
+  // single transfers; returns at a drive point of the cycle after the last data phase cycle
+  task automatic ahb_access(input logic write, input int unsigned address, input int unsigned data,
+                            input logic [2:0] size, output logic error, output int unsigned read_data);
+    real now;
+    logic ready_seen;
+    logic error_first;
+    int wait_cycles;
+    error = 1'b0;
+    read_data = 0;
+    now = $realtime;
+    if (now - ahb_start_time > 0.001 || now - ahb_start_time < -0.001) begin
+      @(posedge hclk);
+      #0.2;
+    end
+
+    // address phase
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address[12:0];
+    hwrite = write;
+    hsize = size;
+    wait_cycles = 0;
+    ready_seen = 1'b0;
+    while (!ready_seen) begin
+      #2.0;
+      ready_seen = hready;
+      @(posedge hclk);
+      #0.2;
+      if (ahb_abort) begin
+        ahb_idle();
+        return;
+      end
+      wait_cycles++;
+      if (wait_cycles > AHB_TIMEOUT_CYCLES) begin
+        stop($sformatf("ahb: hready low for %0d cycles in the address phase of %03h", AHB_TIMEOUT_CYCLES, address));
+      end
+    end
+
+    // data phase
+    hsel = 1'b0;
+    htrans = 2'b00;
+    haddr = 13'(next_random());
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    hwdata = write ? data : next_random();
+    error_first = 1'b0;
+    wait_cycles = 0;
+    forever begin
+      #2.0;
+      if (hreadyout) begin
+        if (hresp && !error_first) begin
+          fail($sformatf("ahb: ERROR for %03h without the first ERROR cycle", address));
+        end
+        if (!hresp && error_first) begin
+          fail($sformatf("ahb: OKAY for %03h after a first ERROR cycle", address));
+        end
+        error = hresp;
+        read_data = hrdata;
+        break;
+      end
+      if (hresp) begin
+        error_first = 1'b1;
+      end else if (error_first) begin
+        fail($sformatf("ahb: ERROR for %03h withdrawn while hreadyout is low", address));
+      end
+      @(posedge hclk);
+      #0.2;
+      if (ahb_abort) begin
+        ahb_idle();
+        return;
+      end
+      wait_cycles++;
+      if (wait_cycles > AHB_TIMEOUT_CYCLES) begin
+        stop($sformatf("ahb: hreadyout low for %0d cycles in the data phase of %03h", AHB_TIMEOUT_CYCLES, address));
+      end
+    end
+    @(posedge hclk);
+    #0.2;
+    ahb_idle();
+    ahb_start_time = $realtime;
+    ahb_accesses++;
+    progress_cycle = cycle;
+  endtask
+
+  function automatic void ahb_idle();
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    haddr = 13'(next_random());
+    hwdata = next_random();
+  endfunction
+
+  task automatic core_reset(input int next_expect, input logic both);
+    real rise_time;
+    real now;
+    if (next_expect != outputs_due) begin
+      fail($sformatf("reset: next_expect %0d, but %0d outputs are due from the RX samples accepted", next_expect, outputs_due));
+    end
+    if (outputs_due - expect_index > 3) begin
+      fail($sformatf("reset: %0d outputs not taken, more than the 3 that may be in flight", outputs_due - expect_index));
+    end
+    rst_n = 1'b0;
+    if (both) begin
+      hresetn = 1'b0;
+    end
+    offer_in_reset = 1'b1;
+    rx_offering = 1'b0;
+    obs_offering = 1'b0;
+    pending_cycles.delete();
+    pending_clean.delete();
+    head_seen = 1'b0;
+    expect_index = next_expect;
+    outputs_due = next_expect;
+    rx_since_reset = 0;
+    obs_since_reset = 0;
+    interval_open = 1'b0;
+    fork
+      begin
+        #(CORE_RESET_NS);
+        rst_n = 1'b1;
+        if (both) begin
+          hresetn = 1'b1;
+        end
+        offer_in_reset = 1'b0;
+        output_hold = 1'b0;
+        quiet_until_cycle = cycle + QUIET_CYCLES;
+        rise_time = $realtime;
+      end
+      begin
+        logic error;
+        int unsigned value;
+        if (!both) begin
+          ahb_access(1'b0, 0, 0, 3'd2, error, value);
+          if (!error) begin
+            fail("ahb: read of ID during a core reset ended with OKAY");
+          end
+        end
+      end
+    join
+    now = $realtime;
+    if (rise_time + CORE_RELEASE_NS > now) begin
+      #(rise_time + CORE_RELEASE_NS - now);
+    end
+    progress_cycle = cycle;
+    next_cycle();
+  endtask
+
+  task automatic ahb_reset(input int offset, input int unsigned address, input int unsigned data);
+    real now;
+    now = $realtime;
+    if (now - ahb_start_time > 0.001 || now - ahb_start_time < -0.001) begin
+      @(posedge hclk);
+      #0.2;
+    end
+    ahb_start_time = $realtime;
+    ahb_abort = 1'b0;
+    fork
+      begin
+        logic error;
+        int unsigned value;
+        ahb_access(1'b1, address, data, 3'd2, error, value);
+      end
+      begin
+        if (offset > 0) begin
+          #(offset * HCLK_NS - 0.1);
+        end
+        hresetn = 1'b0;
+        ahb_abort = 1'b1;
+        #(AHB_RESET_NS);
+        hresetn = 1'b1;
+        #0.1;
+      end
+    join
+    ahb_abort = 1'b0;
+    ahb_start_time = $realtime;
+    progress_cycle = cycle;
+  endtask
+
+  function automatic logic hold_before(input int index);
+    int opcode;
+    if (index >= command_words.size()) begin
+      return 1'b0;
+    end
+    opcode = int'(command_words[index] >> 24);
+    if (opcode == SWITCH) begin
+      return 1'b1;
+    end
+    return (opcode == RESET_CORE || opcode == RESET_BOTH) && command_words[index][0];
+  endfunction
+
+  function automatic int unsigned argument_word(input int index);
+    if (index >= command_words.size()) begin
+      stop($sformatf("commands.hex ends inside command %0d", command_index));
+    end
+    return command_words[index];
+  endfunction
+
+  function automatic int argument_count(input int opcode);
+    case (opcode)
+      WRITE, READ, WRITE_ERROR, STREAM, RESET_CORE, RESET_BOTH, SIZE_ERROR: return 2;
+      READ_ERROR, SWITCH, WAIT: return 1;
+      RESET_AHB: return 3;
+      default: return 0;
+    endcase
+  endfunction
+
+  // a run without a FIGURES command prints what it measured at its end, and an empty window is no failure there
+  function automatic void print_figures(input logic required);
+    if (interval_count[0] > 0) begin
+      $display("FIGURE cycles_per_sample_a %0.2f", real'(interval_sum[0]) / real'(interval_count[0]));
+    end
+    if (interval_count[1] > 0) begin
+      $display("FIGURE cycles_per_sample_b %0.2f", real'(interval_sum[1]) / real'(interval_count[1]));
+    end
+    if (required && interval_count[start_in_b] == 0) begin
+      fail("figures: no RX handshake interval in the measurement window");
+    end
+    if (latency_count > 0) begin
+      $display("FIGURE rx_latency_cycles %0d", latency_max);
+    end else if (required) begin
+      fail("figures: no output latency measured in the window");
+    end
+  endfunction
+
+  // commands
+  initial begin
+    int pc;
+    int opcode;
+    int unsigned argument;
+    int unsigned word1;
+    int unsigned word2;
+    int unsigned word3;
+    logic error;
+    int unsigned value;
+    #0.002;
+    load_words("obs.hex", obs_words);
+    load_words("rx.hex", rx_words);
+    load_words("expect.hex", expect_words);
+    load_words("commands.hex", command_words);
+
+    // power-on reset
+    #1.0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    checks_on = 1'b1;
+    #(2.0 * CORE_RESET_NS);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    quiet_until_cycle = cycle + QUIET_CYCLES;
+    #(CORE_RELEASE_NS);
+    next_cycle();
+    progress_cycle = cycle;
+
+    pc = 0;
+    forever begin
+      if (pc >= command_words.size()) begin
+        stop("commands.hex ends without END");
+      end
+      command_index = pc;
+      opcode = int'(command_words[pc] >> 24);
+      argument = command_words[pc] & 32'h00FF_FFFF;
+      command_opcode = opcode;
+      word1 = argument_count(opcode) > 0 ? argument_word(pc + 1) : 0;
+      word2 = argument_count(opcode) > 1 ? argument_word(pc + 2) : 0;
+      word3 = argument_count(opcode) > 2 ? argument_word(pc + 3) : 0;
+      pc += 1 + argument_count(opcode);
+      progress_cycle = cycle;
+      if (opcode != STREAM && opcode != WAIT_STREAM && !job_active) begin
+        interval_open = 1'b0;
+      end
+      case (opcode)
+        WRITE: begin
+          if (!job_active) settle();
+          ahb_access(1'b1, word1, word2, 3'd2, error, value);
+          if (error) fail($sformatf("write %08h to %03h ended with ERROR", word2, word1));
+        end
+        READ: begin
+          if (!job_active) settle();
+          ahb_access(1'b0, word1, 0, 3'd2, error, value);
+          if (error) begin
+            fail($sformatf("read of %03h ended with ERROR", word1));
+          end else if (value != word2) begin
+            fail($sformatf("read of %03h: got %08h, expected %08h", word1, value, word2));
+          end
+        end
+        WRITE_ERROR: begin
+          if (!job_active) settle();
+          ahb_access(1'b1, word1, word2, 3'd2, error, value);
+          if (!error) fail($sformatf("write %08h to %03h ended with OKAY, expected ERROR", word2, word1));
+        end
+        READ_ERROR: begin
+          if (!job_active) settle();
+          ahb_access(1'b0, word1, 0, 3'd2, error, value);
+          if (!error) fail($sformatf("read of %03h ended with OKAY (%08h), expected ERROR", word1, value));
+        end
+        SIZE_ERROR: begin
+          if (!job_active) settle();
+          ahb_access(1'b1, word1, 0, word2[2:0], error, value);
+          if (!error) fail($sformatf("write to %03h with hsize %0d ended with OKAY, expected ERROR", word1, word2));
+        end
+        STREAM: begin
+          wait_job();
+          if (!window_done) window_open = 1'b1;
+          start_job(int'(word1), int'(word2), hold_before(pc));
+          if (!argument[0]) wait_job();
+        end
+        WAIT_STREAM: begin
+          wait_job();
+        end
+        DRAIN: begin
+          drain();
+        end
+        RESET_CORE, RESET_BOTH: begin
+          wait_job();
+          align_cycle();
+          while (cycle < last_rx_cycle + 1 + int'(word1)) begin
+            next_cycle();
+          end
+          core_reset(int'(word2), opcode == RESET_BOTH);
+        end
+        RESET_AHB: begin
+          if (!job_active) settle();
+          ahb_reset(int'(word1), word2, word3);
+        end
+        SWITCH: begin
+          settle();
+          output_hold = 1'b1;
+          align_cycle();
+          clk_sel = word1[0];
+          switch_cycle = cycle;
+          repeat (SWITCH_CYCLES) begin
+            next_cycle();
+            progress_cycle = cycle;
+          end
+          output_hold = 1'b0;
+        end
+        WAIT: begin
+          repeat (int'(word1)) begin
+            next_cycle();
+            progress_cycle = cycle;
+          end
+        end
+        FIGURES: begin
+          wait_job();
+          window_open = 1'b0;
+          window_done = 1'b1;
+          print_figures(1'b1);
+        end
+        END: begin
+          drain();
+          if (expect_index != expect_words.size()) begin
+            fail($sformatf("%0d outputs received of the %0d expected", expect_index, expect_words.size()));
+          end
+          if (!window_done && !random_spacing && backpressure == 0) begin
+            print_figures(1'b0);
+          end
+          $display("hic_tb: %0d outputs checked, %0d RX and %0d observation samples, %0d AHB accesses",
+                   outputs_checked, rx_position, obs_position, ahb_accesses);
+          $display("FIGURE cycles %0d", cycle);
+          if (failures == 0) begin
+            $display("BENCH PASS");
+          end else begin
+            $display("BENCH FAIL %0d checks failed", failures);
+          end
+          $finish;
+        end
+        default: begin
+          stop($sformatf("unknown opcode %02h", opcode));
+        end
+      endcase
+    end
+  end
+
+endmodule

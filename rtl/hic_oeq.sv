@@ -79,9 +79,130 @@ module hic_oeq (
     assign x[k] = line[k];
   end
 
-  // coefficient bank, one clock gate per tap and part
   logic signed [23:0] coefficient_i [8];
   logic signed [23:0] coefficient_q [8];
+
+  // training run
+  logic [9:0] position;
+  logic [9:0] length;
+  logic [9:0] reference_number;
+  logic [9:0] step_number;
+  logic finish;
+
+  assign reference_number = position - 10'd1;
+  assign step_number = position - 10'd2;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      train_busy <= 1'b0;
+      train_done_pulse <= 1'b0;
+      position <= '0;
+      length <= '0;
+    end else begin
+      train_done_pulse <= finish;
+      if (train_start && !train_busy && !cal_busy) begin
+        train_busy <= 1'b1;
+        position <= '1;
+        length <= train_length;
+      end else if (finish) begin
+        train_busy <= 1'b0;
+      end else if (obs_slot && train_busy) begin
+        position <= position + 10'd1;
+      end
+    end
+  end
+
+  // reference read in cycle 4, error of the previous sample in cycle 8
+  logic [31:0] error;
+  logic signed [16:0] difference [2];
+  logic [15:0] limited [2];
+  logic error_clock;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ref_read <= 1'b0;
+    end else begin
+      ref_read <= delayed_slot[3] & train_busy & (reference_number < length);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ref_index <= reference_number[8:0];
+  end
+
+  assign difference[0] = 17'($signed(ref_sample[15:0])) - 17'($signed(eq_sample[15:0]));
+  assign difference[1] = 17'($signed(ref_sample[31:16])) - 17'($signed(eq_sample[31:16]));
+
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      if (difference[part][16] == difference[part][15]) begin
+        limited[part] = difference[part][15:0];
+      end else if (difference[part][16]) begin
+        limited[part] = 16'h8000;
+      end else begin
+        limited[part] = 16'h7fff;
+      end
+    end
+  end
+
+  hic_clock_gate u_error_gate (
+    .clk      (clk),
+    .enable   (delayed_slot[7] & train_busy),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(error_clock)
+  );
+
+  always_ff @(posedge error_clock) begin
+    error <= {limited[1], limited[0]};
+  end
+
+  // the step from error i is issued in cycle 3 of the slot of sample t0 + i + 2 and written into
+  // the bank at the end of cycle 4 of the next slot, after that slot's products, so the engine's
+  // result is held from its done cycle until then
+  logic [2:0] step_tap;
+  logic [2:0] held_tag;
+  logic result_ready;
+  logic step_write;
+  logic [47:0] held_result;
+  logic result_clock;
+
+  assign step_tap = step_number[2:0];
+  assign lms_issue = delayed_slot[3] & train_busy & (step_number < length);
+  assign lms_error = error;
+  assign lms_regressor = line[4'd2 + 4'(step_tap)];
+  assign lms_coefficient = {coefficient_q[step_tap], coefficient_i[step_tap]};
+  assign lms_tag = step_tap;
+  assign lms_mu = mu_eq;
+
+  assign step_write = delayed_slot[4] & result_ready;
+  assign finish = step_write & (position == length + 10'd2);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_ready <= 1'b0;
+    end else if (lms_done) begin
+      result_ready <= 1'b1;
+    end else if (step_write) begin
+      result_ready <= 1'b0;
+    end
+  end
+
+  hic_clock_gate u_result_gate (
+    .clk      (clk),
+    .enable   (lms_done),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .gated_clk(result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    held_result <= lms_result;
+    held_tag <= lms_result_tag;
+  end
+
+  // coefficient bank, one clock gate per tap and part; a host write and a step on one tap
+  // in the same cycle keep the host write and drop the step
 
   for (genvar k = 0; k < 8; k++) begin : gen_bank
     logic host_hit;
@@ -93,11 +214,10 @@ module hic_oeq (
     logic signed [23:0] value_i;
     logic signed [23:0] value_q;
 
-    // a host write and a step on the same tap in one cycle keep the host write and drop the step
     assign host_hit = coef_write & (coef_index == 3'(k));
     assign host_i = host_hit & ~coef_part;
     assign host_q = host_hit & coef_part;
-    assign step_hit = lms_done & (lms_result_tag == 3'(k)) & ~host_hit;
+    assign step_hit = step_write & (held_tag == 3'(k)) & ~host_hit;
 
     hic_clock_gate u_gate_i (
       .clk      (clk),
@@ -121,7 +241,7 @@ module hic_oeq (
       end else if (host_i) begin
         value_i <= coef_write_data;
       end else begin
-        value_i <= lms_result[23:0];
+        value_i <= held_result[23:0];
       end
     end
 
@@ -131,7 +251,7 @@ module hic_oeq (
       end else if (host_q) begin
         value_q <= coef_write_data;
       end else begin
-        value_q <= lms_result[47:24];
+        value_q <= held_result[47:24];
       end
     end
 
@@ -218,115 +338,6 @@ module hic_oeq (
     end else begin
       eq_valid <= delayed_slot[10];
     end
-  end
-
-  // training run
-  logic [9:0] position;
-  logic [9:0] length;
-  logic [9:0] reference_number;
-  logic [9:0] step_number;
-  logic finish;
-
-  assign reference_number = position - 10'd1;
-  assign step_number = position - 10'd2;
-  assign finish = lms_done & (position == length + 10'd2);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      train_busy <= 1'b0;
-      train_done_pulse <= 1'b0;
-      position <= '0;
-      length <= '0;
-    end else begin
-      train_done_pulse <= finish;
-      if (train_start && !train_busy && !cal_busy) begin
-        train_busy <= 1'b1;
-        position <= '1;
-        length <= train_length;
-      end else if (finish) begin
-        train_busy <= 1'b0;
-      end else if (obs_slot && train_busy) begin
-        position <= position + 10'd1;
-      end
-    end
-  end
-
-  // reference read in cycle 4, error of the previous sample in cycle 8
-  logic [31:0] error;
-  logic signed [16:0] difference [2];
-  logic [15:0] limited [2];
-  logic error_clock;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      ref_read <= 1'b0;
-    end else begin
-      ref_read <= delayed_slot[3] & train_busy & (reference_number < length);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    ref_index <= reference_number[8:0];
-  end
-
-  assign difference[0] = 17'($signed(ref_sample[15:0])) - 17'($signed(eq_sample[15:0]));
-  assign difference[1] = 17'($signed(ref_sample[31:16])) - 17'($signed(eq_sample[31:16]));
-
-  always_comb begin
-    for (int part = 0; part < 2; part++) begin
-      if (difference[part][16] == difference[part][15]) begin
-        limited[part] = difference[part][15:0];
-      end else if (difference[part][16]) begin
-        limited[part] = 16'h8000;
-      end else begin
-        limited[part] = 16'h7fff;
-      end
-    end
-  end
-
-  hic_clock_gate u_error_gate (
-    .clk      (clk),
-    .enable   (delayed_slot[7] & train_busy),
-    .reset    (reset),
-    .scan_en  (scan_en),
-    .gated_clk(error_clock)
-  );
-
-  always_ff @(posedge error_clock) begin
-    error <= {limited[1], limited[0]};
-  end
-
-  // step request, loaded in cycle 4 and issued with the next observation slot so that
-  // the step is written after that slot's products
-  logic step_armed;
-  logic [2:0] step_tap;
-  logic request_clock;
-
-  assign step_tap = step_number[2:0];
-  assign lms_issue = obs_slot & step_armed;
-  assign lms_mu = mu_eq;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      step_armed <= 1'b0;
-    end else if (delayed_slot[3]) begin
-      step_armed <= train_busy & (step_number < length);
-    end
-  end
-
-  hic_clock_gate u_request_gate (
-    .clk      (clk),
-    .enable   (delayed_slot[3] & train_busy),
-    .reset    (reset),
-    .scan_en  (scan_en),
-    .gated_clk(request_clock)
-  );
-
-  always_ff @(posedge request_clock) begin
-    lms_error <= error;
-    lms_regressor <= line[4'd2 + 4'(step_tap)];
-    lms_coefficient <= {coefficient_q[step_tap], coefficient_i[step_tap]};
-    lms_tag <= step_tap;
   end
 
 endmodule

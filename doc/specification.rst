@@ -60,7 +60,7 @@ Parameters
 ========================  ==============  ====================================
 Name                      Value           Meaning
 ========================  ==============  ====================================
-``CANCEL_TAPS`` (T)       8 (6 to 12)     canceller taps per basis term
+``CANCEL_TAPS`` (T)       6 (6 to 12)     canceller taps per basis term
 ``D_MIN``                 16              smallest coarse delay
 ``D_MAX``                 1500            largest coarse delay
 ``LEAD_MAX``              512             largest observation lead, samples

@@ -28,7 +28,7 @@ TERMS = {
 def depth(settings, seed):
     scenario = signals.Scenario(seed, LENGTH, square=settings["square"], cube=settings["cube"],
                                 wanted_dbfs=-50.0)
-    model = hic.HicModel(8)
+    model = hic.HicModel()
     model.write(hic.DELAY, 40 | (20 << 16))
     model.write(hic.GAIN_I, settings["gain"])
     model.write(hic.NCO2_FREQ, signals.NCO2_FREQ)

@@ -656,7 +656,7 @@ RUNS = {
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--taps", type=int, default=8)
+    parser.add_argument("--taps", type=int, default=hic.CANCEL_TAPS)
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     arguments = parser.parse_args()
 

@@ -10,6 +10,7 @@ import collections
 import tables
 
 MASK32 = (1 << 32) - 1
+CANCEL_TAPS = 6
 UNIT = 0x400000
 ZERO = (0, 0)
 ID_VALUE = 0x48494301
@@ -143,7 +144,7 @@ class Calibration:
 
 
 class HicModel:
-    def __init__(self, taps=8):
+    def __init__(self, taps=CANCEL_TAPS):
         if not 6 <= taps <= 12:
             raise ValueError("CANCEL_TAPS must be 6 to 12")
         self.taps = taps

@@ -1,5 +1,5 @@
 module hic #(
-  parameter int CANCEL_TAPS = 8
+  parameter int CANCEL_TAPS = 6
 ) (
   input  logic clk_a,
   input  logic clk_b,

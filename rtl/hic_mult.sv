@@ -36,15 +36,15 @@ module hic_mult (
 
   for (genvar i = 0; i < 8; i++) begin : g_digit
     assign select_one[i] = data_extended[2*i+1] ^ data_extended[2*i];
-    assign select_two[i] = (data_extended[2*i+2] & ~data_extended[2*i+1] & ~data_extended[2*i]) | (~data_extended[2*i+2] & data_extended[2*i+1] & data_extended[2*i]);
+    assign select_two[i] = (data_extended[2*i+2] ^ data_extended[2*i+1]) & ~select_one[i];
     assign negate[i] = data_extended[2*i+2];
     assign multiple[i] = (({19{select_one[i]}} & {coefficient_stage[17], coefficient_stage}) | ({19{select_two[i]}} & {coefficient_stage, 1'b0})) ^ {19{negate[i]}};
     assign multiple_sign[i] = multiple[i][18];
   end
 
   // partial product rows
-  // Each multiple is taken as unsigned with its sign bit inverted; the constant that this leaves is folded
-  // into the ones above the rows, and the +1 of each negation sits in the row above at the digit's weight.
+  // each multiple enters with its sign bit inverted, and the constant that this leaves is added as the
+  // ones at the top of the rows. the +1 of a negated multiple sits in the next row, two columns below it.
   always_comb begin
     row[0] = {13'd0, ~multiple_sign[0], multiple_sign[0], multiple_sign[0], multiple[0][17:0]};
     for (int i = 1; i < 8; i++) begin
@@ -74,6 +74,7 @@ module hic_mult (
     carry_fourth = ((sum_third & carry_third) | (sum_third & sum_second[0]) | (carry_third & sum_second[0])) << 1;
   end
 
+  // two rows
   always_ff @(posedge clk) begin
     sum_stage <= sum_fourth;
     carry_stage <= carry_fourth;

@@ -90,6 +90,8 @@ module hic_sequencer (
   assign obs_ready_next = ~obs_ready & (obs_ready_history == 3'd0) & ~lead_full & ~holding;
 
   // sample numbers
+  // The handshake arrives late in the cycle from the port, so it only loads registers; the counts
+  // advance one cycle later, on the slot pulses.
   always_ff @(posedge clk) begin
     if (reset) begin
       slot <= 1'b0;
@@ -99,7 +101,9 @@ module hic_sequencer (
       slot <= rx_accept;
       if (rx_accept) begin
         rx_number <= rx_count;
-        rx_count <= rx_count + 32'd1;
+      end
+      if (slot) begin
+        rx_count <= rx_number + 32'd1;
       end
     end
   end
@@ -110,7 +114,7 @@ module hic_sequencer (
       obs_count <= '0;
     end else begin
       obs_slot <= obs_accept;
-      if (obs_accept) begin
+      if (obs_slot) begin
         obs_count <= obs_count + 32'd1;
       end
     end

@@ -68,7 +68,10 @@ transfer in cycle ``k`` is seen as ``tvalid`` and ``tready`` both high in that
 sample and completes at the edge that ends the cycle. Cycle numbers in the
 bench's messages and figures count edges of the selected clock. AHB inputs are
 driven 200 ps after an HCLK edge and sampled 2.2 ns after it. ``hready`` is
-``hreadyout``, since the block is the only slave.
+``hreadyout``, since the block is the only slave. Outside the address phase of
+a transfer ``hsel`` is low and ``htrans``, ``haddr``, ``hwrite`` and ``hsize``
+carry random values, and ``hwdata`` is random outside the data phase of a
+write.
 
 Stimulus
 --------
@@ -91,30 +94,37 @@ offered, ``tdata`` carries random words.
 Commands
 ~~~~~~~~
 
-=================  =========================================================
-Command            Bench action
-=================  =========================================================
-``WRITE``          AHB write; OKAY required
-``READ``           AHB read; OKAY and the given data required
-``WRITE_ERROR``    AHB write; ERROR required
-``READ_ERROR``     AHB read; ERROR required
-``SIZE_ERROR``     AHB write of 0 with the given ``hsize``; ERROR required
-``STREAM``         feeds samples; argument bit 0 returns at once
-``WAIT_STREAM``    waits for a background ``STREAM``
-``DRAIN``          waits for every output due, at most 500 cycles
-``RESET_CORE``     ``rst_n`` low for 20 ns, starting ``offset + 1`` cycles after
-                   the last RX handshake
-``RESET_BOTH``     as ``RESET_CORE``, with ``hresetn`` low for the same 20 ns
-``RESET_AHB``      AHB write, with ``hresetn`` low for 15 ns from ``offset``
-                   HCLK cycles after its address phase; the next access starts
-                   in the first HCLK cycle after ``hresetn`` rises
-``SWITCH``         ``clk_sel`` change with the streams idle, then 40 cycles of
-                   the new clock
-``WAIT``           idles the given number of cycles
-``FIGURES``        ends the measurement window and prints the figures
-``END``            drains, checks that every expected word was received and
-                   prints ``BENCH PASS`` when no check failed
-=================  =========================================================
+====================  =========================================================
+Command               Bench action
+====================  =========================================================
+``WRITE``             AHB write; OKAY required
+``READ``              AHB read; OKAY and the given data required
+``WRITE_ERROR``       AHB write; ERROR required
+``READ_ERROR``        AHB read; ERROR required
+``SIZE_ERROR``        AHB write of 0 with the given ``hsize``; ERROR required
+``STREAM``            feeds samples; argument bit 0 returns at once
+``WAIT_STREAM``       waits for a background ``STREAM``
+``DRAIN``             waits for every output due, at most 500 cycles
+``RESET_CORE``        ``rst_n`` low for 20 ns, starting ``offset + 1`` cycles after
+                      the last RX handshake; with argument bit 1 the next
+                      ``STREAM`` starts when ``rst_n`` rises
+``RESET_BOTH``        as ``RESET_CORE``, with ``hresetn`` low for the same 20 ns
+``RESET_AHB``         AHB write, with ``hresetn`` low for 15 ns from ``offset``
+                      HCLK cycles after its address phase (0.1 ns after it for
+                      an offset of 0); the next access starts in the first HCLK
+                      cycle after ``hresetn`` rises
+``SWITCH``            ``clk_sel`` change with the streams idle, then 40 cycles of
+                      the new clock
+``SWITCH_RESET_AHB``  AHB write whose address phase ends just before a
+                      ``clk_sel`` change, so that its request waits for the
+                      switch, with ``hresetn`` low for 15 ns from the next
+                      HCLK edge; after the switch a read of the address must
+                      return the old or the written value
+``WAIT``              idles the given number of cycles
+``FIGURES``           ends the measurement window and prints the figures
+``END``               drains, checks that every expected word was received and
+                      prints ``BENCH PASS`` when no check failed
+====================  =========================================================
 
 A register access that is not made during a background ``STREAM`` waits until
 20 cycles after the last stream transfer, so that the last slot's LMS step and
@@ -131,7 +141,16 @@ when ``rst_n`` falls are dropped, and the next output must be the word that the
 command names. While ``rst_n`` is low after ``RESET_CORE`` the bench reads the
 ID register, which must end with ERROR. After ``rst_n`` rises it waits 12.3 ns,
 the longest release time that the specification allows, before the next
-command.
+command. With argument bit 1 it goes on at once instead, so that the next
+command's samples are offered with ``tvalid`` high before the core leaves
+reset and the first slot starts in the first cycle allowed.
+
+When ``hresetn`` falls the bench's AHB master is reset with the slave. It
+drives no transfer from that moment and abandons the one in progress without
+checking its response. The slave's registers clear on HCLK edges, so in the first
+HCLK cycle of ``hresetn`` ``hreadyout`` can still be low for a transfer taken
+before it, and the checks on ``hreadyout`` and ``hresp`` start at the second
+edge.
 
 The first reset holds ``rst_n`` and ``hresetn`` low for 40 ns from 1 ns, and
 every clock runs before either rises. The checks start when they fall.
@@ -155,6 +174,12 @@ Checks
      - the three levels
    * - ``obs_tready`` and ``rxi_tready`` low in the first 3 cycles after ``rst_n`` rises
      - the two levels
+   * - after a core reset ``obs_tready`` and ``rxi_tready`` first high in the same cycle, which starts at most 12.3 ns after ``rst_n`` rises
+     - the two cycles, or the time
+   * - ``hreadyout`` high and ``hresp`` OKAY from the second HCLK edge after ``hresetn`` falls until it rises; ``hresp`` may still give the second cycle of an ERROR begun before
+     - the HCLK cycle
+   * - after ``hresetn`` ends a write, the register holds its old or the written value
+     - address, value read and the two allowed
    * - ``obs_tready`` and ``rxi_tready`` low in cycles 7 to 16 of the new clock after a ``clk_sel`` change
      - the two levels and the cycle
    * - no stream transfer while ``rst_n`` is low or a sample is offered in reset
@@ -227,9 +252,11 @@ The review findings are numbered as in the design review.
      - bit-exact; ``cycles_per_sample_b``; findings 1, 21
    * - ``+test=switch``
      - traffic, A to B, traffic, B to A, traffic, one segment; an output held
-       through each switch
+       through each switch; then each switch again with an AHB write that
+       ``hresetn`` ends while its request waits for the new clock
      - bit-exact continuation; ready outputs held low after the change; output
-       valid and data held through the switch; findings 8, 21, 23
+       valid and data held through the switch; the bridge writes the data it
+       took, not the bus's later values; findings 8, 21, 23
    * - ``+test=training``
      - reference loaded into capture memory 1, training run with the streams
        held, capture accesses during the run
@@ -237,7 +264,9 @@ The review findings are numbered as in the design review.
        17, 21
    * - ``+test=calibration``
      - calibration from a delay and gain error, on the square and the cube
-       term, and one driven to a clamp
+       term, and one driven to a clamp; four rounds on a constant basis whose
+       lag-0 magnitude sits exactly at each gain threshold or one step past
+       it; two rounds that drive the gain into saturation in each direction
      - DELAY, GAIN_I, GAIN_Q, STATUS and CLAMP as the model; findings 4, 12, 15
    * - ``+test=registers``
      - reset values, every RW field, W1 and W1C bits, D clamping, other sizes,
@@ -249,7 +278,8 @@ The review findings are numbered as in the design review.
        both together, tracking enabled at once after each core reset
      - handshakes gated in reset, no transfer in reset, ERROR during a core
        reset, an access in the first HCLK cycle after ``hresetn``, reset
-       values, bit-exact after each reset; findings 5, 6, 7
+       values, bit-exact after each reset, both streams offered from the rise
+       of ``rst_n``; findings 5, 6, 7
    * - ``+test=backpressure +spacing=random +backpressure=30 +seed=3``
      - tracking traffic with random slot spacing of 5 to 8 cycles and 30%
        of cycles with ``rxo_tready`` low
@@ -259,13 +289,44 @@ The review findings are numbered as in the design review.
      - the observation stream stops while RX continues
      - UNDERRUN set and cleared, bit-exact output from zero history; finding 20
    * - ``+test=fullscale``
-     - full-scale inputs on both streams
-     - every saturation bit-exact; finding 14
+     - full-scale inputs on both streams; after a core reset, with the square
+       term passed to the output, samples whose square sums lie at the
+       rounding limits and 12 samples at each of the 64 interpolator phases
+     - every saturation bit-exact; each bit of the 16-bit saturation tests
+       and every interpolator coefficient set reach the output; finding 14
    * - ``+test=late_obs +mode=b +obs_lag=3``
-     - each observation sample 3 cycles after its RX sample in mode B, and a
-       core reset with the observation one sample late
+     - each observation sample 3 cycles after its RX sample in mode B, a
+       core reset with the observation one sample late, and one with both
+       streams offered from the rise of ``rst_n``
      - bit-exact pairing by sample number; findings 16, 20, 22
 
 The clock phase widths at a switch and at a reset (findings 6 and 8), gate-level
 runs from random memory contents (findings 5 and 7) and scan shift are checked
 outside this bench.
+
+Coverage and mutants
+--------------------
+
+The sign-off's coverage and mutant checks use the eleven runs above on the
+RTL. With the default draw (``signoff run signoff/hic.toml --only
+bench,coverage,mutants``) they reach all 1,489 lines and 694 branches and catch
+28 of the 30 mutants drawn over all modules and all 20 drawn in control logic.
+The interpolator phases and rounding limits in ``fullscale``, the threshold and
+saturation rounds in ``calibration``, the AHB write ended by ``hresetn`` during
+a switch, the first ready after a core reset and the AHB levels during
+``hresetn`` were added for these checks.
+
+Two mutants of that draw survive:
+
+* The core side of the bridge loading the address and data in every cycle
+  instead of when it takes a request. The HCLK side changes the held request
+  only after the handshake of the last one has returned to idle, so the core
+  side never uses a value loaded in another cycle. No port shows a difference,
+  and the sign-off's proof does not finish within its time limit.
+* The CLK_A enable rising without seeing the CLK_B enable low. After a switch
+  from B to A both enables are then high for about one cycle and the core
+  clock is the OR of the two clocks. Without cell delays the core only sees a
+  few extra edges while it holds, and the ready outputs return 20 CLK_A cycles
+  after ``clk_sel`` changes instead of 23, a time that the specification does
+  not fix. The fault shows only on the internal core clock, as a phase shorter
+  than 400 ps, which this bench cannot observe.

@@ -11,6 +11,7 @@ follow.
 """
 
 import argparse
+import copy
 import pathlib
 import sys
 import time
@@ -38,8 +39,9 @@ WAIT = 0x0C
 FIGURES = 0x0D
 END = 0x0E
 SIZE_ERROR = 0x0F
+SWITCH_RESET_AHB = 0x10
 
-MAX_SAMPLES = 8000
+MAX_SAMPLES = 16000
 
 
 class Run:
@@ -94,6 +96,12 @@ class Run:
         self.command(SIZE_ERROR, 0, address, size)
 
     # streams
+    def append(self, rx, obs):
+        del self.rx[self.rx_position:]
+        del self.obs[self.obs_position:]
+        self.rx.extend(rx)
+        self.obs.extend(obs)
+
     def stream(self, rx_count, obs_count, background=False):
         assert not self.uncertain
         rx = self.rx[self.rx_position:self.rx_position + rx_count]
@@ -116,10 +124,11 @@ class Run:
         self.settled = True
 
     # resets and clocks
-    def reset_core(self, offset, backpressure=False, both=False):
+    def reset_core(self, offset, backpressure=False, both=False, through=False):
         assert 0 <= offset <= 7
         self.model.reset_core()
-        self.command(RESET_BOTH if both else RESET_CORE, int(backpressure), offset, len(self.expect))
+        argument = int(backpressure) | (int(through) << 1)
+        self.command(RESET_BOTH if both else RESET_CORE, argument, offset, len(self.expect))
         self.settled = True
 
     def reset_ahb(self, offset, address, data):
@@ -129,6 +138,14 @@ class Run:
 
     def switch(self, select):
         self.command(SWITCH, 0, select)
+
+    # a write that hresetn abandons while its request waits for a clock switch
+    def switch_reset_ahb(self, select, address, data):
+        self.settle()
+        assert address not in self.uncertain
+        old = self.model.register(address)
+        self.uncertain.add(address)
+        self.command(SWITCH_RESET_AHB, 0, select, address, data, old)
 
     def wait(self, cycles):
         self.command(WAIT, 0, cycles)
@@ -213,6 +230,12 @@ def switch(taps):
     run.switch(0)
     run.stream(1000, 1000)
     run.read_cancel()
+
+    # hresetn ends a write whose request waits for each switch, so the core takes the held data later
+    for select, data in ((1, 0x2468ACE1), (0, 0x13579BDF)):
+        run.switch_reset_ahb(select, hic.NCO2_FREQ, data)
+        run.write(hic.NCO2_FREQ, signals.NCO2_FREQ)
+        run.stream(30, 30)
     run.end()
     return run
 
@@ -325,8 +348,98 @@ def calibration(taps):
     run.write(hic.STATUS, hic.CLAMP | hic.CAL_DONE)
     run.read(hic.STATUS)
     run.read_cancel()
+
+    # gain decisions at their thresholds, from a constant basis and a random RX capture with a set sum
+    run.write(hic.CTRL, 0)
+    run.write(hic.NCO2_FREQ, 0)
+    run.write(hic.DELAY, 20)
+    run.write(hic.GAIN_I, 1 << 16)
+    run.write(hic.GAIN_Q, 0)
+    run.write(hic.CAL_CFG, 1 | (8 << 8))
+    levels = [hic.pack((3800 + 7 * k, 1500 - 5 * k)) for k in range(8)]
+
+    # each pair sees one basis and nearly the same capture, and only its second round steps the gain, so any
+    # error in the correlation moves one of the two rounds across its threshold
+    pairs = (
+        (150, lambda energy: energy + (energy >> 2), lambda energy: energy + (energy >> 2) + 1),
+        (151, lambda energy: energy - (energy >> 2), lambda energy: energy - (energy >> 2) - 1),
+    )
+    for seed, holding, stepping in pairs:
+        level = calibrate_to(run, levels, holding, seed, exact=True)
+        calibrate_to(run, [level], stepping, seed, exact=True)
+
+    # gain saturation in both directions
+    for seed, gain in enumerate(((0x1FFFF, 0x20000), (0x20000, 0x1FFFF)), 160):
+        run.write(hic.GAIN_I, gain[0])
+        run.write(hic.GAIN_Q, gain[1])
+        calibrate_to(run, [hic.pack((1000, 400))], lambda energy: 3 * energy, seed, exact=False)
+    assert run.model.saturations["cal_gain"] >= 2
     run.end()
     return run
+
+
+def lag_zero_sum(basis, target):
+    """Sum R of the RX capture whose lag-0 magnitude M(R conj(b)) is nearest target, and that magnitude.
+
+    Near R = b target / |b|**2 the real part of R conj(b) is the larger one, so
+    for each imaginary part of R the real part follows from the two linear
+    pieces of M, and the candidates around it are tested exactly.
+    """
+    norm = basis[0] ** 2 + basis[1] ** 2
+    centre = (basis[0] * target / norm, basis[1] * target / norm)
+    imag = round(centre[1]) + np.arange(-50000, 50001, dtype=np.int64)
+    candidates = []
+    for sign in (1, -1):
+        slope = basis[0] + sign * basis[1] / 2
+        estimate = np.floor((target - imag * (basis[1] - sign * basis[0] / 2)) / slope).astype(np.int64)
+        candidates += [(estimate + offset, imag) for offset in range(-2, 3)]
+    real = np.concatenate([c[0] for c in candidates])
+    imag = np.concatenate([c[1] for c in candidates])
+    x = np.abs(real * basis[0] + imag * basis[1])
+    y = np.abs(imag * basis[0] - real * basis[1])
+    magnitude = np.maximum(x, y) + (np.minimum(x, y) >> 1)
+    distance = np.abs(real - centre[0]) + np.abs(imag - centre[1])
+    score = np.abs(magnitude - target).astype(float) * 1e9 + distance
+    best = int(np.argmin(score))
+    return (int(real[best]), int(imag[best])), int(magnitude[best])
+
+
+def calibrate_to(run, levels, threshold, seed, exact):
+    """One calibration round whose lag-0 correlation is threshold(energy).
+
+    With a constant observation and no NCO step the captured basis b is
+    constant, so every lag sees the same sum conj(b) R and the delay holds.
+    The first level whose basis lets the sum reach the threshold is used.
+    """
+    warm = signals.uniform(seed + 200, 40, 16384)
+    for level in levels:
+        trial = copy.deepcopy(run.model)
+        trial.stream(warm, [level] * len(warm))
+        trial.write(hic.CTRL, hic.CAL_START)
+        trial.stream([0] * hic.CAL_PERIOD, [level] * hic.CAL_PERIOD)
+        captured = {trial.capture[1][i] for i in range(hic.CAL_CAPTURE)}
+        assert len(captured) == 1, "basis not constant over the capture"
+        basis = hic.unpack(captured.pop())
+        energy = (hic.CAL_CAPTURE - 2) * (basis[0] ** 2 + basis[1] ** 2)
+        total, magnitude = lag_zero_sum(basis, threshold(energy))
+        if magnitude == threshold(energy) or not exact:
+            break
+    else:
+        raise AssertionError("no level reaches the threshold")
+
+    edges = signals.uniform(seed, 2, 16384)
+    rest = signals.uniform(seed + 100, hic.CAL_PERIOD - hic.CAL_CAPTURE, 16384)
+    rx = edges[:1] + signals.with_sum(seed, hic.CAL_CAPTURE - 2, total, 32768) + edges[1:] + rest
+    run.append(warm + rx, [level] * (len(warm) + hic.CAL_PERIOD))
+    run.stream(len(warm), len(warm))
+    run.write(hic.CTRL, hic.CAL_START)
+    run.stream(hic.CAL_PERIOD, hic.CAL_PERIOD)
+    run.read(hic.STATUS)
+    run.read(hic.DELAY)
+    run.read(hic.GAIN_I)
+    run.read(hic.GAIN_Q)
+    run.write(hic.STATUS, hic.CAL_DONE)
+    return level
 
 
 def registers(taps):
@@ -552,6 +665,13 @@ def resets(taps):
         run.tracking(40, 20)
         run.stream(200, 200)
         run.read(hic.CANCEL_COEF + 8)
+
+    # both streams offered from the rise of rst_n, so the first slot starts in the first cycle allowed
+    for offset, both in ((2, False), (0, True)):
+        run.reset_core(offset, both=both, through=True)
+        run.stream(60, 60)
+        run.read(hic.RX_COUNT)
+        run.read(hic.OBS_COUNT)
     run.end()
     return run
 
@@ -616,6 +736,23 @@ def fullscale(taps):
     run.stream(700, 700)
     run.read_cancel()
     run.read(hic.STATUS)
+
+    # from the reset values the square term of each sample reaches the output (z = x, est = basis)
+    run.reset_core(0)
+    run.write(hic.CANCEL_COEF, hic.UNIT)
+
+    # square sums at the limits of their rounding
+    boundaries = signals.square_boundaries()
+    run.append([0] * (len(boundaries) + 24), boundaries + [0] * 24)
+    run.stream(len(boundaries) + 24, len(boundaries) + 24)
+
+    # every interpolator phase
+    sweep = signals.uniform(23, 64 * 12 + 12, 16384)
+    run.append([0] * len(sweep), sweep)
+    for fraction in range(64):
+        run.write(hic.DELAY, 16 | (fraction << 16))
+        run.stream(12, 12)
+    run.stream(12, 12)
     run.end()
     required = {"interp", "gain", "square", "cube", "rotate_square", "rotate_cube", "residual",
                 "cancel_coef", "eq_output", "train_error", "eq_coef"}
@@ -635,6 +772,8 @@ def late_obs(taps):
     run.tracking(24, 32)
     run.stream(800, 800)
     run.read_cancel()
+    run.reset_core(3, through=True)
+    run.stream(60, 60)
     run.end()
     return run
 

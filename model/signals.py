@@ -125,3 +125,75 @@ def fullscale(seed, length):
     rx_q = rng.choice(levels, length)
     rx = [int(((b & 0xFFFF) << 16) | (a & 0xFFFF)) for a, b in zip(rx_i, rx_q)]
     return obs, rx
+
+
+def words(i, q):
+    return [int(((b & 0xFFFF) << 16) | (a & 0xFFFF)) for a, b in zip(i, q)]
+
+
+def uniform(seed, length, limit):
+    """Samples with I and Q drawn uniformly from -limit to limit - 1."""
+    rng = np.random.default_rng(seed)
+    return words(rng.integers(-limit, limit, length), rng.integers(-limit, limit, length))
+
+
+def with_sum(seed, length, total, limit):
+    """Random samples within +-limit whose complex sum is exactly total."""
+    rng = np.random.default_rng(seed)
+    parts = []
+    for target in total:
+        values = rng.integers(-limit // 2, limit // 2, length)
+        values += (target - int(values.sum())) // length
+        remainder = target - int(values.sum())
+        values[:abs(remainder)] += 1 if remainder > 0 else -1
+        assert int(values.sum()) == target and np.all(np.abs(values) < limit)
+        parts.append(values)
+    return words(*parts)
+
+
+def square_level(z):
+    """The square term's real and imaginary sums ahead of their rounding shift."""
+    return ((z[0] * z[0] - z[1] * z[1]) >> 14, (2 * z[0] * z[1]) >> 14)
+
+
+def square_boundaries():
+    """Samples z whose square sums sit at the limits of the 16-bit rounding.
+
+    Each sum is the first value that saturates (65535 or -65538), the last one
+    that does not (65534 or -65537), that threshold with one of its lower 16
+    bits inverted, or a higher power of two, so that every bit of the
+    saturation tests decides a result.
+    """
+    near_above = [65535 - (1 << b) for b in range(16)] + [65535, 65536]
+    near_below = [-65537 - (1 << b) for b in range(16)] + [-65537, -65538]
+    samples = []
+
+    # real part: z = (a, b) with a near full scale and a small b
+    for target in near_above:
+        for a in range(-32768, 32768):
+            room = a * a - (target << 14)
+            if room < 0:
+                continue
+            b = int(np.sqrt(room))
+            while b * b > room:
+                b -= 1
+            if 0 <= b < 4096 and square_level((a, b))[0] == target:
+                samples.append((a, b))
+                break
+        else:
+            raise AssertionError(f"no sample gives a square real sum of {target}")
+
+    # imaginary part: z = (a, b) with a * b near target * 2**13
+    for target in near_above + [131072] + near_below:
+        for a in range(-32768, -16383):
+            b = -((-(target << 13)) // a) if target > 0 else (target << 13) // a
+            for candidate in (b - 1, b, b + 1):
+                if -32768 <= candidate < 32768 and square_level((a, candidate))[1] == target:
+                    samples.append((a, candidate))
+                    break
+            else:
+                continue
+            break
+        else:
+            raise AssertionError(f"no sample gives a square imaginary sum of {target}")
+    return words([z[0] for z in samples], [z[1] for z in samples])

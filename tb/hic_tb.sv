@@ -18,6 +18,7 @@ module hic_tb;
   localparam int FIGURES = 'h0D;
   localparam int END = 'h0E;
   localparam int SIZE_ERROR = 'h0F;
+  localparam int SWITCH_RESET_AHB = 'h10;
 
   // timing of the block and its neighbors
   localparam real CLOCK_B_NS = 1.0173;
@@ -25,6 +26,7 @@ module hic_tb;
   localparam real CORE_RESET_NS = 20.0;
   localparam real AHB_RESET_NS = 15.0;
   localparam real CORE_RELEASE_NS = 12.3;
+  localparam int AHB_RESET_OFFSET = 2;
   localparam int LATENCY_LIMIT = 5;
   localparam int SLOT_CYCLES = 5;
   localparam int LEAD_LIMIT = 512;
@@ -178,6 +180,11 @@ module hic_tb;
   int switch_cycle = -100;
   int outputs_checked = 0;
   int ahb_accesses = 0;
+  real release_time = -1.0;
+  logic first_ready_due = 1'b0;
+  int first_obs_ready_cycle = -1;
+  int first_rxi_ready_cycle = -1;
+  int ahb_reset_edges = 0;
 
   // figures
   logic window_open = 1'b0;
@@ -190,6 +197,7 @@ module hic_tb;
 
   // values of the last cycle, taken after every driver has settled
   int sampled_cycle = 0;
+  real sampled_time = 0.0;
   logic sampled_checks_on = 1'b0;
   logic sampled_rst_n = 1'b1;
   logic sampled_select = 1'b0;
@@ -323,6 +331,29 @@ module hic_tb;
     stop("watchdog: simulation time limit reached");
   end
 
+  // the slave's flops clear on the edges after hresetn falls, and the second cycle of an ERROR already begun may follow
+  initial begin
+    logic previous_hreadyout;
+    logic previous_hresp;
+    previous_hreadyout = 1'b1;
+    previous_hresp = 1'b0;
+    forever begin
+      @(posedge hclk);
+      ahb_reset_edges = hresetn ? 0 : ahb_reset_edges + 1;
+      #2.2;
+      if (checks_on && !hresetn && ahb_reset_edges >= 2) begin
+        if (!hreadyout) begin
+          fail($sformatf("hreadyout low in HCLK cycle %0d of hresetn", ahb_reset_edges));
+        end
+        if (hresp && (ahb_reset_edges > 2 || previous_hreadyout || !previous_hresp)) begin
+          fail($sformatf("hresp ERROR in HCLK cycle %0d of hresetn", ahb_reset_edges));
+        end
+      end
+      previous_hreadyout = hreadyout;
+      previous_hresp = hresp;
+    end
+  end
+
   // cycle process: one pass per edge of the selected clock
   initial begin
     #0.002;
@@ -353,6 +384,7 @@ module hic_tb;
 
   function automatic void sample_cycle();
     sampled_cycle = cycle;
+    sampled_time = $realtime;
     sampled_checks_on = checks_on;
     sampled_rst_n = rst_n;
     sampled_select = cycle_select;
@@ -387,6 +419,31 @@ module hic_tb;
       fail($sformatf("obs_tready %b, rxi_tready %b within %0d cycles of rst_n rising",
                      sampled_obs_tready, sampled_rxi_tready, QUIET_CYCLES));
     end
+
+    // both ready registers are cleared by the reset and restart in the same cycle, within the release time
+    if (!sampled_rst_n) begin
+      first_ready_due = 1'b1;
+      first_obs_ready_cycle = -1;
+      first_rxi_ready_cycle = -1;
+    end else if (first_ready_due) begin
+      if (sampled_obs_tready && first_obs_ready_cycle < 0) begin
+        first_obs_ready_cycle = c;
+      end
+      if (sampled_rxi_tready && first_rxi_ready_cycle < 0) begin
+        first_rxi_ready_cycle = c;
+      end
+      if ((sampled_obs_tready || sampled_rxi_tready) && sampled_time - 0.1 > release_time + CORE_RELEASE_NS) begin
+        fail($sformatf("first ready in a cycle from %0.3f ns after rst_n rose", sampled_time - 0.1 - release_time));
+      end
+      if (first_obs_ready_cycle >= 0 && first_rxi_ready_cycle >= 0) begin
+        if (first_obs_ready_cycle != first_rxi_ready_cycle) begin
+          fail($sformatf("after the core reset obs_tready rose in cycle %0d and rxi_tready in cycle %0d",
+                         first_obs_ready_cycle, first_rxi_ready_cycle));
+        end
+        first_ready_due = 1'b0;
+      end
+    end
+
     if (sampled_scan_out != 16'h0000) begin
       fail($sformatf("scan_out %04h while scan_mode is 0", sampled_scan_out));
     end
@@ -655,11 +712,13 @@ module hic_tb;
     ready_seen = 1'b0;
     while (!ready_seen) begin
       #2.0;
+      if (ahb_abort) begin
+        return;
+      end
       ready_seen = hready;
       @(posedge hclk);
       #0.2;
       if (ahb_abort) begin
-        ahb_idle();
         return;
       end
       wait_cycles++;
@@ -668,17 +727,16 @@ module hic_tb;
       end
     end
 
-    // data phase
-    hsel = 1'b0;
-    htrans = 2'b00;
-    haddr = 13'(next_random());
-    hwrite = 1'b0;
-    hsize = 3'd2;
+    // data phase, with random address and control of an unselected next transfer
+    ahb_unselected();
     hwdata = write ? data : next_random();
     error_first = 1'b0;
     wait_cycles = 0;
     forever begin
       #2.0;
+      if (ahb_abort) begin
+        return;
+      end
       if (hreadyout) begin
         if (hresp && !error_first) begin
           fail($sformatf("ahb: ERROR for %03h without the first ERROR cycle", address));
@@ -698,7 +756,6 @@ module hic_tb;
       @(posedge hclk);
       #0.2;
       if (ahb_abort) begin
-        ahb_idle();
         return;
       end
       wait_cycles++;
@@ -714,16 +771,20 @@ module hic_tb;
     progress_cycle = cycle;
   endtask
 
-  function automatic void ahb_idle();
+  function automatic void ahb_unselected();
     hsel = 1'b0;
-    htrans = 2'b00;
-    hwrite = 1'b0;
-    hsize = 3'd2;
+    htrans = 2'(next_random());
     haddr = 13'(next_random());
+    hwrite = 1'(next_random());
+    hsize = 3'(next_random());
+  endfunction
+
+  function automatic void ahb_idle();
+    ahb_unselected();
     hwdata = next_random();
   endfunction
 
-  task automatic core_reset(input int next_expect, input logic both);
+  task automatic core_reset(input int next_expect, input logic both, input logic stream_through);
     real rise_time;
     real now;
     if (next_expect != outputs_due) begin
@@ -758,6 +819,7 @@ module hic_tb;
         output_hold = 1'b0;
         quiet_until_cycle = cycle + QUIET_CYCLES;
         rise_time = $realtime;
+        release_time = rise_time;
       end
       begin
         logic error;
@@ -770,6 +832,10 @@ module hic_tb;
         end
       end
     join
+    if (stream_through) begin
+      progress_cycle = cycle;
+      return;
+    end
     now = $realtime;
     if (rise_time + CORE_RELEASE_NS > now) begin
       #(rise_time + CORE_RELEASE_NS - now);
@@ -778,6 +844,7 @@ module hic_tb;
     next_cycle();
   endtask
 
+  // the master is reset with the slave, so it leaves the bus at once
   task automatic ahb_reset(input int offset, input int unsigned address, input int unsigned data);
     real now;
     now = $realtime;
@@ -794,11 +861,10 @@ module hic_tb;
         ahb_access(1'b1, address, data, 3'd2, error, value);
       end
       begin
-        if (offset > 0) begin
-          #(offset * HCLK_NS - 0.1);
-        end
+        #(offset > 0 ? offset * HCLK_NS - 0.1 : 0.1);
         hresetn = 1'b0;
         ahb_abort = 1'b1;
+        ahb_idle();
         #(AHB_RESET_NS);
         hresetn = 1'b1;
         #0.1;
@@ -815,7 +881,7 @@ module hic_tb;
       return 1'b0;
     end
     opcode = int'(command_words[index] >> 24);
-    if (opcode == SWITCH) begin
+    if (opcode == SWITCH || opcode == SWITCH_RESET_AHB) begin
       return 1'b1;
     end
     return (opcode == RESET_CORE || opcode == RESET_BOTH) && command_words[index][0];
@@ -833,6 +899,7 @@ module hic_tb;
       WRITE, READ, WRITE_ERROR, STREAM, RESET_CORE, RESET_BOTH, SIZE_ERROR: return 2;
       READ_ERROR, SWITCH, WAIT: return 1;
       RESET_AHB: return 3;
+      SWITCH_RESET_AHB: return 4;
       default: return 0;
     endcase
   endfunction
@@ -863,6 +930,7 @@ module hic_tb;
     int unsigned word1;
     int unsigned word2;
     int unsigned word3;
+    int unsigned word4;
     logic error;
     int unsigned value;
     #0.002;
@@ -880,6 +948,7 @@ module hic_tb;
     rst_n = 1'b1;
     hresetn = 1'b1;
     quiet_until_cycle = cycle + QUIET_CYCLES;
+    release_time = $realtime;
     #(CORE_RELEASE_NS);
     next_cycle();
     progress_cycle = cycle;
@@ -896,6 +965,7 @@ module hic_tb;
       word1 = argument_count(opcode) > 0 ? argument_word(pc + 1) : 0;
       word2 = argument_count(opcode) > 1 ? argument_word(pc + 2) : 0;
       word3 = argument_count(opcode) > 2 ? argument_word(pc + 3) : 0;
+      word4 = argument_count(opcode) > 3 ? argument_word(pc + 4) : 0;
       pc += 1 + argument_count(opcode);
       progress_cycle = cycle;
       if (opcode != STREAM && opcode != WAIT_STREAM && !job_active) begin
@@ -949,7 +1019,7 @@ module hic_tb;
           while (cycle < last_rx_cycle + 1 + int'(word1)) begin
             next_cycle();
           end
-          core_reset(int'(word2), opcode == RESET_BOTH);
+          core_reset(int'(word2), opcode == RESET_BOTH, argument[1]);
         end
         RESET_AHB: begin
           if (!job_active) settle();
@@ -966,6 +1036,35 @@ module hic_tb;
             progress_cycle = cycle;
           end
           output_hold = 1'b0;
+        end
+        SWITCH_RESET_AHB: begin
+          settle();
+          output_hold = 1'b1;
+          @(posedge hclk);
+          #1.0;
+          fork
+            ahb_reset(AHB_RESET_OFFSET, word2, word3);
+            begin
+              // clk_sel changes after the address phase, so that the bridge's request waits for the switch
+              @(posedge hclk);
+              @(posedge hclk);
+              #0.5;
+              align_cycle();
+              clk_sel = word1[0];
+              switch_cycle = cycle;
+              repeat (SWITCH_CYCLES) begin
+                next_cycle();
+                progress_cycle = cycle;
+              end
+            end
+          join
+          output_hold = 1'b0;
+          ahb_access(1'b0, word2, 0, 3'd2, error, value);
+          if (error) begin
+            fail($sformatf("read of %03h after hresetn ended with ERROR", word2));
+          end else if (value != word3 && value != word4) begin
+            fail($sformatf("read of %03h after hresetn: got %08h, expected %08h or the old %08h", word2, value, word3, word4));
+          end
         end
         WAIT: begin
           repeat (int'(word1)) begin

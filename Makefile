@@ -1,0 +1,123 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+TOP := hic
+DESIGN := design.json
+BUILD_DIR := build/hic
+SDC := constraints/hic_flow.sdc
+MODES := func_A func_B scan_shift
+CLOCK_PERIOD_PS := 813.8
+THREADS := 8
+YOSYS_THREADS := 4
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+# a frozen outline, in um; empty until the outline is fixed, and the floorplan derives it from the cell area
+CORE_WIDTH :=
+CORE_HEIGHT :=
+
+export TOP BUILD_DIR SDC CLOCK_PERIOD_PS THREADS YOSYS_THREADS RTL_FILES
+ifneq ($(CORE_WIDTH),)
+export CORE_WIDTH CORE_HEIGHT
+endif
+
+OPENROAD := openroad -no_init -exit
+TIME := /usr/bin/time -f "%e s, %M kB"
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/checks.tcl
+
+.PHONY: synth floorplan pdn place cts check-floorplan clean FORCE
+
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/floorplan.odb
+pdn: $(BUILD_DIR)/pdn.odb
+place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.reports
+cts: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/cts.reports
+
+# content stamps
+# A stage's stamp holds a hash of its inputs and of the stamp before it, and is rewritten only when that
+# hash changes, so a stage reruns on a change of content and not of date alone.
+define stamp
+	@mkdir -p $(BUILD_DIR)
+	@(echo "$(CORE_WIDTH) $(CORE_HEIGHT)"; cat $(2)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1) inputs changed"; fi
+endef
+
+# run a stage, keep its log and its time and peak memory, and show the log's end on a failure
+define run
+	@echo "$(1)"
+	@$(TIME) -o $(BUILD_DIR)/$(1).time $(2) > $(BUILD_DIR)/$(1).log 2>&1 || { tail -30 $(BUILD_DIR)/$(1).log; exit 1; }
+	@cat $(BUILD_DIR)/$(1).time
+endef
+
+$(BUILD_DIR)/synth.hash: FORCE
+	$(call stamp,synth,$(DESIGN) $(RTL_FILES) flow/synth.tcl)
+
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.hash
+	$(call run,synth,yosys -c flow/synth.tcl)
+
+$(BUILD_DIR)/floorplan.hash: $(BUILD_DIR)/synth.hash FORCE
+	$(call stamp,floorplan,$< $(SDC) flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON))
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.hash $(BUILD_DIR)/synth.v
+	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD_DIR)/pdn.hash: $(BUILD_DIR)/floorplan.hash FORCE
+	$(call stamp,pdn,$< flow/pdn.tcl $(FLOW_COMMON))
+
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.hash $(BUILD_DIR)/floorplan.odb
+	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(BUILD_DIR)/place.hash: $(BUILD_DIR)/pdn.hash FORCE
+	$(call stamp,place,$< $(SDC) flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
+
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.hash $(BUILD_DIR)/pdn.odb
+	$(call run,place,$(OPENROAD) flow/place.tcl)
+
+$(BUILD_DIR)/cts.hash: $(BUILD_DIR)/place.hash FORCE
+	$(call stamp,cts,$< $(SDC) flow/cts.tcl $(FLOW_COMMON))
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.hash $(BUILD_DIR)/place.odb
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+
+# timing of each mode in a session of its own, as sign-off reads it
+$(BUILD_DIR)/%.reports.hash: $(BUILD_DIR)/%.hash FORCE
+	$(call stamp,$* reports,$< flow/report.tcl $(foreach mode,$(MODES),constraints/hic_$(mode).sdc) $(FLOW_COMMON))
+
+$(BUILD_DIR)/%.reports: $(BUILD_DIR)/%.reports.hash $(BUILD_DIR)/%.odb
+	@for mode in $(MODES); do \
+	  echo "$*_$$mode"; \
+	  $(TIME) -o $(BUILD_DIR)/$*_$$mode.time env STAGE=$* MODE=$$mode $(OPENROAD) flow/report.tcl \
+	    > $(BUILD_DIR)/$*_$$mode.log 2>&1 || { tail -30 $(BUILD_DIR)/$*_$$mode.log; exit 1; }; \
+	  cat $(BUILD_DIR)/$*_$$mode.time; \
+	done
+	@cat $(foreach mode,$(MODES),$(BUILD_DIR)/$*_$(mode).rpt) | grep setup_wns > $@
+	@cat $@
+
+check-floorplan: $(BUILD_DIR)/place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:
+
+# model, cases and the checks of continuous integration
+.PHONY: vectors model-test check-vectors bench early ci
+
+vectors:
+	python3 model/tables.py
+	python3 model/gen_cases.py
+
+model-test:
+	python3 model/test_model.py
+
+check-vectors: vectors
+	git diff --exit-code -- tests/cases rtl/hic_sine_table.sv rtl/hic_interp_table.sv
+
+bench:
+	signoff run signoff/hic.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
+
+early: $(BUILD_DIR)/place.odb
+	signoff run signoff/hic.toml --early $(BUILD_DIR)/place.odb
+
+ci:
+	bash scripts/ci.sh

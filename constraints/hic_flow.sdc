@@ -1,0 +1,94 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name CLK_A -period 813.8 [get_ports clk_a]
+create_clock -name CLK_B -period 1017.3 [get_ports clk_b]
+create_clock -name HCLK -period 5000 [get_ports hclk]
+create_clock -name SCAN_CLK -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 25 [get_clocks CLK_A]
+set_clock_uncertainty -setup 30 [get_clocks CLK_B]
+set_clock_uncertainty -setup 150 [get_clocks HCLK]
+set_clock_uncertainty -setup 300 [get_clocks SCAN_CLK]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# mode
+# Mode A and scan shift at once. scan_mode and scan_en stay free, so that the trees carry both the
+# functional clock and scan_clk, and the shift paths get hold repair beside the functional ones.
+set core_select [get_full_name [get_cells -filter "ref_name =~ AO222*" *u_select]]
+# the core clock select passes clk_a or scan_clk, never clk_b
+set_case_analysis 1 [get_pins $core_select/A1]
+set_case_analysis 0 [get_pins $core_select/B1]
+# scan_clk reaches the trees only when scan_mode turns the functional clocks off at both selects
+set_clock_groups -physically_exclusive -group SCAN_CLK -group {CLK_A CLK_B HCLK}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 5 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the sram has only a typical view
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram_256x64]
+
+# observation stream
+set core_arrival [at_mean_arrival CLK_A]
+set_input_delay {*}$core_arrival -max 366 [get_ports {obs_tdata* obs_tvalid}]
+set_input_delay {*}$core_arrival -min 0 [get_ports {obs_tdata* obs_tvalid}]
+set_output_delay {*}$core_arrival -max 366 [get_ports obs_tready]
+set_output_delay {*}$core_arrival -min 0 [get_ports obs_tready]
+
+# rx input stream
+set_input_delay {*}$core_arrival -max 326 [get_ports {rxi_tdata* rxi_tvalid}]
+set_input_delay {*}$core_arrival -min 0 [get_ports {rxi_tdata* rxi_tvalid}]
+set_output_delay {*}$core_arrival -max 326 [get_ports rxi_tready]
+set_output_delay {*}$core_arrival -min 0 [get_ports rxi_tready]
+
+# rx output stream
+set_output_delay {*}$core_arrival -max 407 [get_ports {rxo_tdata* rxo_tvalid}]
+set_output_delay {*}$core_arrival -min 0 [get_ports {rxo_tdata* rxo_tvalid}]
+set_input_delay {*}$core_arrival -max 407 [get_ports rxo_tready]
+set_input_delay {*}$core_arrival -min 0 [get_ports rxo_tready]
+
+# ahb-lite
+set bus_arrival [at_mean_arrival HCLK]
+set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn}]
+set_input_delay {*}$bus_arrival -max 2500 $bus_inputs
+set_input_delay {*}$bus_arrival -min 0 $bus_inputs
+set_output_delay {*}$bus_arrival -max 2500 [get_ports {hrdata* hreadyout hresp}]
+set_output_delay {*}$bus_arrival -min 0 [get_ports {hrdata* hreadyout hresp}]
+
+# scan
+set shift_arrival [at_mean_arrival SCAN_CLK]
+set_input_delay {*}$shift_arrival -max 4000 [get_ports {scan_in* scan_en scan_mode}]
+set_input_delay {*}$shift_arrival -min 0 [get_ports {scan_in* scan_en scan_mode}]
+set_output_delay {*}$shift_arrival -max 4000 [get_ports scan_out*]
+set_output_delay {*}$shift_arrival -min 0 [get_ports scan_out*]
+
+# asynchronous inputs
+# rst_n and clk_sel enter only through synchronizers. Their delay is bounded to one clk_a period, so that the
+# synchronizers see a change within a cycle of either clock. A hold check means nothing on an asynchronous edge.
+set_max_delay 813.8 -ignore_clock_latency -from [get_ports {rst_n clk_sel}]
+set_false_path -hold -from [get_ports {rst_n clk_sel}]
+
+# bridge crossings
+# Requests and acknowledges cross between HCLK and the core through two-flop synchronizers, and the held data
+# is sampled only after them. The bound of one core period keeps the data settled before its qualifier.
+set_max_delay 813.8 -ignore_clock_latency -from [get_clocks HCLK] -to [get_clocks CLK_A]
+set_false_path -hold -from [get_clocks HCLK] -to [get_clocks CLK_A]
+set_max_delay 813.8 -ignore_clock_latency -from [get_clocks CLK_A] -to [get_clocks HCLK]
+set_false_path -hold -from [get_clocks CLK_A] -to [get_clocks HCLK]
+
+# clock mux crossings
+# Each side's enable is synchronized on the falling edges of the other clock. The bound keeps the
+# handshake within one period of the faster clock.
+set_max_delay 813.8 -ignore_clock_latency -from [get_clocks CLK_A] -to [get_clocks CLK_B]
+set_false_path -hold -from [get_clocks CLK_A] -to [get_clocks CLK_B]
+set_max_delay 813.8 -ignore_clock_latency -from [get_clocks CLK_B] -to [get_clocks CLK_A]
+set_false_path -hold -from [get_clocks CLK_B] -to [get_clocks CLK_A]

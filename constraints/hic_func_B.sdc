@@ -1,0 +1,90 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name CLK_A -period 813.8 [get_ports clk_a]
+create_clock -name CLK_B -period 1017.3 [get_ports clk_b]
+create_clock -name HCLK -period 5000 [get_ports hclk]
+set_clock_uncertainty -setup 25 [get_clocks CLK_A]
+set_clock_uncertainty -setup 30 [get_clocks CLK_B]
+set_clock_uncertainty -setup 150 [get_clocks HCLK]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# mode
+set core_select [get_full_name [get_cells -filter "ref_name =~ AO222*" *u_select]]
+# functional mode: scan muxes and clock-gate test pins off
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+# mode B: the core clock select passes clk_b only
+set_case_analysis 0 [get_pins $core_select/A1]
+set_case_analysis 1 [get_pins $core_select/B1]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 5 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the sram has only a typical view
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram_256x64]
+
+# observation stream
+set core_arrival [at_mean_arrival CLK_B]
+set_input_delay {*}$core_arrival -max 458 [get_ports {obs_tdata* obs_tvalid}]
+set_input_delay {*}$core_arrival -min 0 [get_ports {obs_tdata* obs_tvalid}]
+set_output_delay {*}$core_arrival -max 458 [get_ports obs_tready]
+set_output_delay {*}$core_arrival -min 0 [get_ports obs_tready]
+
+# rx input stream
+set_input_delay {*}$core_arrival -max 407 [get_ports {rxi_tdata* rxi_tvalid}]
+set_input_delay {*}$core_arrival -min 0 [get_ports {rxi_tdata* rxi_tvalid}]
+set_output_delay {*}$core_arrival -max 407 [get_ports rxi_tready]
+set_output_delay {*}$core_arrival -min 0 [get_ports rxi_tready]
+
+# rx output stream
+set_output_delay {*}$core_arrival -max 509 [get_ports {rxo_tdata* rxo_tvalid}]
+set_output_delay {*}$core_arrival -min 0 [get_ports {rxo_tdata* rxo_tvalid}]
+set_input_delay {*}$core_arrival -max 509 [get_ports rxo_tready]
+set_input_delay {*}$core_arrival -min 0 [get_ports rxo_tready]
+
+# ahb-lite
+set bus_arrival [at_mean_arrival HCLK]
+set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn}]
+set_input_delay {*}$bus_arrival -max 2500 $bus_inputs
+set_input_delay {*}$bus_arrival -min 0 $bus_inputs
+set_output_delay {*}$bus_arrival -max 2500 [get_ports {hrdata* hreadyout hresp}]
+set_output_delay {*}$bus_arrival -min 0 [get_ports {hrdata* hreadyout hresp}]
+
+# scan input
+# scan_in reaches only scan inputs, which scan_en keeps deselected in this mode. It is timed as an input that
+# changes at the clock edge, so that no endpoint is left unconstrained.
+set_input_delay {*}$core_arrival -max 0 [get_ports scan_in*]
+set_input_delay {*}$core_arrival -min 0 [get_ports scan_in*]
+
+# asynchronous inputs
+# rst_n and clk_sel enter only through synchronizers. Their delay is bounded to one clk_a period, so that the
+# synchronizers see a change within a cycle of either clock. A hold check means nothing on an asynchronous edge.
+set_max_delay 813.8 -ignore_clock_latency -from [get_ports {rst_n clk_sel}]
+set_false_path -hold -from [get_ports {rst_n clk_sel}]
+
+# bridge crossings
+# Requests and acknowledges cross between HCLK and the core through two-flop synchronizers, and the held data
+# is sampled only after them. The bound of one core period keeps the data settled before its qualifier.
+set_max_delay 1017.3 -ignore_clock_latency -from [get_clocks HCLK] -to [get_clocks CLK_B]
+set_false_path -hold -from [get_clocks HCLK] -to [get_clocks CLK_B]
+set_max_delay 1017.3 -ignore_clock_latency -from [get_clocks CLK_B] -to [get_clocks HCLK]
+set_false_path -hold -from [get_clocks CLK_B] -to [get_clocks HCLK]
+
+# clock mux crossings
+# Each side's enable is synchronized on the falling edges of the other clock. The bound keeps the
+# handshake within one period of the faster clock.
+set_max_delay 813.8 -ignore_clock_latency -from [get_clocks CLK_A] -to [get_clocks CLK_B]
+set_false_path -hold -from [get_clocks CLK_A] -to [get_clocks CLK_B]
+set_max_delay 813.8 -ignore_clock_latency -from [get_clocks CLK_B] -to [get_clocks CLK_A]
+set_false_path -hold -from [get_clocks CLK_B] -to [get_clocks CLK_A]

@@ -1,0 +1,62 @@
+source flow/settings.tcl
+source flow/checks.tcl
+set_thread_count $::env(THREADS)
+set build $::env(BUILD_DIR)
+
+source flow/libraries.tcl
+read_db $build/pdn.odb
+set_dont_use $dont_use_cells
+source $platform/setRC.tcl
+read_constraints $::env(SDC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# global placement
+global_placement -density $place_density -routability_driven
+
+# scan chains
+source flow/scan_stitch.tcl
+check_constraints
+
+# repair
+# Slew, capacitance and fanout first, then setup at SS and FF together, with the wires estimated
+# from the placement.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# supplies of the new cells
+global_connect
+check_supplies
+check_macros
+
+# threshold voltage share
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {100.0 * $slvt / $cells}]
+utl::info FLW 40 [format "%d cells, %d SLVT (%.1f%%)" $cells $slvt $slvt_share]
+if {$slvt_share > 32} {
+  utl::error FLW 41 "SLVT share above 32%"
+}
+
+# reports
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+write_db $build/place.odb
+file copy -force $::env(SDC) $build/place.sdc

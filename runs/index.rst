@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is one run of the flow on the full-size block. Slack is in ps at the
+SS corner (0.63 V, 100 C) with 5% OCV and the clock's uncertainty; hold is at
+FF. Placement-stage timing has ideal clocks. Area is the placed design area
+(cells, taps and macros) over the core. Runs that decided something have a
+record below the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS func_A
+     - TNS func_A
+     - WNS func_B
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells / area
+   * - 1 :doc:`synth_first`
+     - abe465d
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 104,800 cells, 18,218 um²
+   * - 2 :doc:`place_ripple`
+     - abe465d
+     - placement, stopped in repair
+     - −776.9
+     - −1,060,630
+     - not reached
+     - not reached
+     - n/a
+     - n/a
+     - 104,633 cells
+   * - 3 :doc:`synth_taps`
+     - b286050
+     - synthesis (four variants)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 79,531 cells at 6 taps
+   * - 4 :doc:`place_counts`
+     - b286050
+     - placement
+     - −72.0
+     - −687.7
+     - +34.5
+     - −19.7
+     - n/a
+     - n/a
+     - 79,531 cells
+   * - 5 :doc:`place_trial_tree`
+     - 8c1f7b6
+     - placement and trial tree
+     - −2.9
+     - −6.2
+     - +134.4
+     - −21.3
+     - n/a
+     - n/a
+     - 79,418 cells, 16,523 um², 52%

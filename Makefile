@@ -33,7 +33,7 @@ place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.reports
 cts: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/cts.reports
 
 # content stamps
-# A stage's stamp holds a hash of its inputs and of the stamp before it, and is rewritten only when that
+# a stage's stamp holds a hash of its inputs and of the stamp before it, and is rewritten only when that
 # hash changes, so a stage reruns on a change of content and not of date alone.
 define stamp
 	@mkdir -p $(BUILD_DIR)

@@ -15,7 +15,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # mode
-# Mode A and scan shift at once. scan_mode and scan_en stay free, so that the trees carry both the
+# mode A and scan shift at once. scan_mode and scan_en stay free, so that the trees carry both the
 # functional clock and scan_clk, and the shift paths get hold repair beside the functional ones.
 set core_select [get_full_name [get_cells -filter "ref_name =~ AO222*" *u_select]]
 # the core clock select passes clk_a or scan_clk, never clk_b
@@ -72,21 +72,21 @@ set_output_delay {*}$shift_arrival -max 4000 [get_ports scan_out*]
 set_output_delay {*}$shift_arrival -min 0 [get_ports scan_out*]
 
 # asynchronous inputs
-# rst_n and clk_sel enter only through synchronizers. Their delay is bounded to one clk_a period, so that the
-# synchronizers see a change within a cycle of either clock. A hold check means nothing on an asynchronous edge.
+# rst_n and clk_sel enter only through synchronizers. their delay is bounded to one clk_a period, so that the
+# synchronizers see a change within a cycle of either clock. a hold check means nothing on an asynchronous edge.
 set_max_delay 813.8 -ignore_clock_latency -from [get_ports {rst_n clk_sel}]
 set_false_path -hold -from [get_ports {rst_n clk_sel}]
 
 # bridge crossings
-# Requests and acknowledges cross between HCLK and the core through two-flop synchronizers, and the held data
-# is sampled only after them. The bound of one core period keeps the data settled before its qualifier.
+# requests and acknowledges cross between HCLK and the core through two-flop synchronizers, and the held data
+# is sampled only after them. the bound of one core period keeps the data settled before its qualifier.
 set_max_delay 813.8 -ignore_clock_latency -from [get_clocks HCLK] -to [get_clocks CLK_A]
 set_false_path -hold -from [get_clocks HCLK] -to [get_clocks CLK_A]
 set_max_delay 813.8 -ignore_clock_latency -from [get_clocks CLK_A] -to [get_clocks HCLK]
 set_false_path -hold -from [get_clocks CLK_A] -to [get_clocks HCLK]
 
 # clock mux crossings
-# Each side's enable is synchronized on the falling edges of the other clock. The bound keeps the
+# each side's enable is synchronized on the falling edges of the other clock. the bound keeps the
 # handshake within one period of the faster clock.
 set_max_delay 813.8 -ignore_clock_latency -from [get_clocks CLK_A] -to [get_clocks CLK_B]
 set_false_path -hold -from [get_clocks CLK_A] -to [get_clocks CLK_B]

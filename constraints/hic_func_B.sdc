@@ -62,27 +62,27 @@ set_output_delay {*}$bus_arrival -max 2500 [get_ports {hrdata* hreadyout hresp}]
 set_output_delay {*}$bus_arrival -min 0 [get_ports {hrdata* hreadyout hresp}]
 
 # scan input
-# scan_in reaches only scan inputs, which scan_en keeps deselected in this mode. It is timed as an input that
+# scan_in reaches only scan inputs, which scan_en keeps deselected in this mode. it is timed as an input that
 # changes at the clock edge, so that no endpoint is left unconstrained.
 set_input_delay {*}$core_arrival -max 0 [get_ports scan_in*]
 set_input_delay {*}$core_arrival -min 0 [get_ports scan_in*]
 
 # asynchronous inputs
-# rst_n and clk_sel enter only through synchronizers. Their delay is bounded to one clk_a period, so that the
-# synchronizers see a change within a cycle of either clock. A hold check means nothing on an asynchronous edge.
+# rst_n and clk_sel enter only through synchronizers. their delay is bounded to one clk_a period, so that the
+# synchronizers see a change within a cycle of either clock. a hold check means nothing on an asynchronous edge.
 set_max_delay 813.8 -ignore_clock_latency -from [get_ports {rst_n clk_sel}]
 set_false_path -hold -from [get_ports {rst_n clk_sel}]
 
 # bridge crossings
-# Requests and acknowledges cross between HCLK and the core through two-flop synchronizers, and the held data
-# is sampled only after them. The bound of one core period keeps the data settled before its qualifier.
+# requests and acknowledges cross between HCLK and the core through two-flop synchronizers, and the held data
+# is sampled only after them. the bound of one core period keeps the data settled before its qualifier.
 set_max_delay 1017.3 -ignore_clock_latency -from [get_clocks HCLK] -to [get_clocks CLK_B]
 set_false_path -hold -from [get_clocks HCLK] -to [get_clocks CLK_B]
 set_max_delay 1017.3 -ignore_clock_latency -from [get_clocks CLK_B] -to [get_clocks HCLK]
 set_false_path -hold -from [get_clocks CLK_B] -to [get_clocks HCLK]
 
 # clock mux crossings
-# Each side's enable is synchronized on the falling edges of the other clock. The bound keeps the
+# each side's enable is synchronized on the falling edges of the other clock. the bound keeps the
 # handshake within one period of the faster clock.
 set_max_delay 813.8 -ignore_clock_latency -from [get_clocks CLK_A] -to [get_clocks CLK_B]
 set_false_path -hold -from [get_clocks CLK_A] -to [get_clocks CLK_B]

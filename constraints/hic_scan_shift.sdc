@@ -34,7 +34,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram_256x64]
 
 # every port but the clocks
-# The tester drives and strobes every pin on scan_clk, so the functional ports are held to the scan budget too.
+# the tester drives and strobes every pin on scan_clk, so the functional ports are held to the scan budget too.
 set shift_arrival [at_mean_arrival SCAN_CLK]
 set data_inputs [all_inputs -no_clocks]
 set_input_delay {*}$shift_arrival -max 4000 $data_inputs
@@ -44,7 +44,7 @@ set_output_delay {*}$shift_arrival -min 0 [all_outputs]
 
 # clock mux crossings
 # clk_a and clk_b still clock the select's enable flops, which take rst_n and clk_sel through synchronizers.
-# The bound is the tester's 4 ns on those ports plus one clk_a period, so that each change reaches the
+# the bound is the tester's 4 ns on those ports plus one clk_a period, so that each change reaches the
 # synchronizers within a cycle.
 set_max_delay 4813.8 -ignore_clock_latency -from [get_clocks SCAN_CLK] -to [get_clocks {CLK_A CLK_B}]
 set_false_path -hold -from [get_clocks SCAN_CLK] -to [get_clocks {CLK_A CLK_B}]

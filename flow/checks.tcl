@@ -1,4 +1,4 @@
-# Every warning while the constraints are read is an error: an object that matches nothing leaves a
+# every warning while the constraints are read is an error: an object that matches nothing leaves a
 # constraint out without stopping the tools.
 proc read_constraints {file} {
   utl::redirectStringBegin
@@ -14,7 +14,7 @@ proc read_constraints {file} {
 }
 
 # check_setup counts an endpoint that only an asynchronous input reaches as unconstrained, though its
-# set_max_delay bounds it. Such endpoints pass when a bounded path reaches them.
+# set_max_delay bounds it. such endpoints pass when a bounded path reaches them.
 proc check_constraints {} {
   utl::redirectStringBegin
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
@@ -25,8 +25,10 @@ proc check_constraints {} {
     if {[regexp {^Warning: (.*)$} $line -> section]} continue
     set pin [string trim $line]
     if {$pin eq ""} continue
-    if {[string match "*unconstrained endpoints*" $section]
-        && [llength [find_timing_paths -to [get_pins $pin] -path_delay max]]} continue
+    if {[string match "*unconstrained endpoints*" $section]} {
+      set endpoint [expr {[string first / $pin] < 0 ? [get_ports $pin] : [get_pins $pin]}]
+      if {[llength [find_timing_paths -to $endpoint -path_delay max]]} continue
+    }
     lappend failures "$section $pin"
   }
   if {[llength $failures]} {
@@ -47,7 +49,8 @@ proc check_macros {} {
       utl::error FLW 4 "macro $name is not fixed"
     }
     set box [$inst getBBox]
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       utl::error FLW 5 "macro $name lies outside the core"
     }
     if {[$box xMin] % $grid || [$box yMin] % $grid} {
@@ -55,13 +58,13 @@ proc check_macros {} {
     }
     foreach other $macros {
       set other_box [$other getBBox]
-      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
         utl::error FLW 7 "macros $name and [$other getName] overlap"
       }
     }
     lappend macros $inst
   }
-  return [llength $macros]
 }
 
 proc check_supplies {} {

@@ -11,12 +11,12 @@ read_constraints $::env(SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # clock wires estimated on M5
-# The platform's clock estimate is 51 ohm/um, M5 has 19, and the tree is routed there.
+# the platform's clock estimate is 51 ohm/um, M5 has 19, and the tree is routed there.
 set_wire_rc -clock -layer M5
 
 # sram clock pins off the tree
-# The tree builder would give the srams a tree of their own, clocked apart from their read registers.
-# Their clock pins are left out now and hung on the register tree afterwards.
+# the tree builder would give the srams a tree of their own, clocked apart from their read registers.
+# their clock pins are left out now and hung on the register tree afterwards.
 set block [ord::get_db_block]
 set sram_clocks {}
 foreach inst [$block getInsts] {
@@ -27,8 +27,8 @@ foreach inst [$block getInsts] {
 }
 
 # root driver
-# The select gate would drive a long wire to the middle of the tree. A strong buffer beside it takes
-# that wire, so that the select sees a short one. The buffer drives the select's old net, which roots the
+# the select gate would drive a long wire to the middle of the tree. a strong buffer beside it takes
+# that wire, so that the select sees a short one. the buffer drives the select's old net, which roots the
 # tree, and is fixed, since the tree builder would move it to the middle of the sinks.
 set select [$block findInst [get_full_name [get_cells -filter "ref_name =~ AO222*" *u_select]]]
 set dbu [$block getDbUnitsPerMicron]
@@ -44,9 +44,9 @@ foreach iterm [$root_net getITerms] {
 $root_buffer setPlacementStatus FIRM
 
 # tree
-# One tree from the buffer after the core clock select, one from the test clock select and one from each
-# clock gate. Naming the roots keeps the tree builder from buffering clk_a and clk_b ahead of the select,
-# which would add to the insertion delay. It splits the list at spaces and takes escaped names as they stand.
+# one tree from the buffer after the core clock select, one from the test clock select and one from each
+# clock gate. naming the roots keeps the tree builder from buffering clk_a and clk_b ahead of the select,
+# which would add to the insertion delay. it splits the list at spaces and takes escaped names as they stand.
 set roots [list [$root_net getName]]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -60,8 +60,8 @@ clock_tree_synthesis -clk_nets [join $roots] -buf_list $clock_buffers -root_buf 
 repair_clock_nets
 
 # srams on the register tree
-# Each sram takes the leaf net, among those that hang through buffers only on the net that clocked it
-# before the tree was built, whose buffer is nearest to its clock pin. The clock pin weighs as much as
+# each sram takes the leaf net, among those that hang through buffers only on the net that clocked it
+# before the tree was built, whose buffer is nearest to its clock pin. the clock pin weighs as much as
 # 25 flops, so no leaf takes two.
 proc tree_source {net} {
   while {$net ne "NULL"} {

@@ -24,7 +24,7 @@ check_constraints
 source flow/scan_swap.tcl
 
 # outline
-# Cells, taps and macros over the core at the target utilization. Taps take one tap width in every
+# cells, taps and macros over the core at the target utilization. taps take one tap width in every
 # tap distance of each row.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -70,8 +70,8 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # macros
-# History banks in two stacked columns facing each other across a channel, the capture memories in the
-# south-east corner facing each other across a second channel. Lower edges sit on multiples of 0.048 um,
+# history banks in two stacked columns facing each other across a channel, the capture memories in the
+# south-east corner facing each other across a second channel. lower edges sit on multiples of 0.048 um,
 # so that the M4 pins land on tracks.
 proc on_pin_grid {value} {
   return [expr {floor($value / 0.048 + 1e-6) * 0.048}]
@@ -119,7 +119,7 @@ foreach inst [$block getInsts] {
 check_macros
 
 # channels
-# The global placer keeps logic out of the channels, and leaves them to the repair and hold buffers
+# the global placer keeps logic out of the channels, and leaves them to the repair and hold buffers
 # on the macro pins, which the legalizer may put there.
 create_blockage -soft -region [list \
   [expr {$west_column + $macro_width + $macro_halo}] $stack_bottom \
@@ -133,7 +133,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # clock select
-# The core clock select sits at the middle of the north edge, between the two clock pins, so that both
+# the core clock select sits at the middle of the north edge, between the two clock pins, so that both
 # clocks reach it over equal wires.
 set select [lindex [get_cells -filter "ref_name =~ AO222*" *u_select] 0]
 set select_inst [$block findInst [get_full_name $select]]
@@ -158,8 +158,8 @@ $select_inst setLocation $select_x $top_row
 $select_inst setPlacementStatus FIRM
 
 # pins
-# Streams on the west and east edges, the bus and scan in the middle of the south edge, clocks at the
-# middle of the north edge. Buses keep their bit order.
+# streams on the west and east edges, the bus and scan in the middle of the south edge, clocks at the
+# middle of the north edge. buses keep their bit order.
 proc ports {pattern} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -178,9 +178,12 @@ proc ports {pattern} {
 }
 set north [expr {$die_height}]
 set centre [expr {$die_width / 2}]
-place_pin -pin_name clk_a -layer M5 -location [list [expr {$centre - 1.2}] $north] -pin_size {0.024 0.4}
-place_pin -pin_name clk_b -layer M5 -location [list [expr {$centre + 1.2}] $north] -pin_size {0.024 0.4}
-place_pin -pin_name clk_sel -layer M5 -location [list [expr {$centre + 3.6}] $north] -pin_size {0.024 0.4}
+place_pin -pin_name clk_a -layer M5 -location [list [expr {$centre - 1.2}] $north] -pin_size {0.024 0.084} \
+  -force_to_die_boundary
+place_pin -pin_name clk_b -layer M5 -location [list [expr {$centre + 1.2}] $north] -pin_size {0.024 0.084} \
+  -force_to_die_boundary
+place_pin -pin_name clk_sel -layer M5 -location [list [expr {$centre + 3.6}] $north] -pin_size {0.024 0.084} \
+  -force_to_die_boundary
 
 set upper [expr {$die_height / 2}]
 set_io_pin_constraint -region left:$upper-[expr {$die_height - 5}] -group -order \
@@ -200,7 +203,7 @@ set_io_pin_constraint -region bottom:$south_split-$south_east -group -order \
 place_pins -hor_layers M4 -ver_layers M5
 
 # checks
-# Scan inputs stay open until the chains are stitched after global placement, so constraints are
+# scan inputs stay open until the chains are stitched after global placement, so constraints are
 # checked again there.
 check_macros
 

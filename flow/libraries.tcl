@@ -2,7 +2,7 @@ set lib_dir $platform/lib/NLDM
 source $platform/liberty_suppressions.tcl
 
 # corners
-# SS at 0.63 V and 100 C for setup, FF for hold. The sram has one typical view, which both corners read.
+# SS at 0.63 V and 100 C for setup, FF for hold. the sram has one typical view, which both corners read.
 define_corners SS FF
 foreach corner {SS FF} {
   foreach vt {LVT SLVT} {

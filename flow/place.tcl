@@ -18,7 +18,7 @@ source flow/scan_stitch.tcl
 check_constraints
 
 # repair
-# Slew, capacitance and fanout first, then setup at SS and FF together, with the wires estimated
+# slew, capacitance and fanout first, then setup at SS and FF together, with the wires estimated
 # from the placement.
 estimate_parasitics -placement
 repair_design

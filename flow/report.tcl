@@ -14,7 +14,7 @@ if {$stage eq "cts"} {
 }
 read_constraints constraints/hic_$mode.sdc
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would leave every register behind
-# a clock gate untimed in shift. The shift enable is held at the flops' SE pins instead.
+# a clock gate untimed in shift. the shift enable is held at the flops' SE pins instead.
 if {$mode eq "scan_shift"} {
   unset_case_analysis [get_ports scan_en]
   set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
@@ -31,7 +31,7 @@ set summary [format "%s %s setup_wns_ss %.1f setup_tns_ss %.1f hold_wns_ff %.1f 
   $stage $mode $setup_wns $setup_tns $hold_wns $hold_tns]
 
 # insertion delay and skew of the core clock
-# Late latency at SS of every rising-edge register and sram clock pin on the core clock, from the clock port.
+# late latency at SS of every rising-edge register and sram clock pin on the core clock, from the clock port.
 proc late_latency {pin clock} {
   set latency ""
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]

@@ -1,7 +1,7 @@
-# Chains are stitched by location after global placement. Core flops are cut into equal vertical strips,
+# chains are stitched by location after global placement. core flops are cut into equal vertical strips,
 # one chain each, that run up the west half of the strip and back down the east half, so that every chain
-# starts and ends near its pins on the south edge. The HCLK flops form the last chain, so that no chain
-# crosses between the two trees. Chains invert, since SDFHx1 has only QN.
+# starts and ends near its pins on the south edge. the HCLK flops form the last chain, so that no chain
+# crosses between the two trees. chains invert, since SDFHx1 has only QN.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -1,5 +1,5 @@
-# Rising-edge flops become SDFHx1 in place, keeping their names and nets. scan_replace fails on ASAP7.
-# Synchronizers and the clock select's enable flops stay out of the chains.
+# rising-edge flops become SDFHx1 in place, keeping their names and nets. scan_replace fails on ASAP7.
+# synchronizers and the clock select's enable flops stay out of the chains.
 set block [ord::get_db_block]
 set scan_master [[ord::get_db] findMaster $scan_cell]
 set scan_enable [$block findNet scan_en]

@@ -9,9 +9,9 @@ set core_utilization 0.54
 set core_aspect 1.2
 set max_aspect 1.4
 set core_margin 2.16
-# Repair, buffering and the scan output gates add cells after the outline is fixed. This allowance on the
-# logic area keeps the placed utilization at the target.
-set placement_growth 0.06
+# repair, buffering and the scan output gates add cells after the outline is fixed, about 2% of the logic
+# area at the first placement. this allowance keeps the placed utilization at the target.
+set placement_growth 0.03
 set macro_halo 2.0
 set macro_edge_clearance 14.0
 set history_x 30.0
@@ -26,7 +26,6 @@ set scan_output_cell AND2x2_ASAP7_75t_L
 
 # placement
 set place_density 0.62
-set hold_margin 10
 set setup_margin 0
 
 # clock tree

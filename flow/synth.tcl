@@ -27,7 +27,7 @@ read_slang -D SYNTHESIS --top $top --keep-hierarchy --ignore-assertions --thread
 hierarchy -check -top $top
 
 # instances kept out of the scan chains
-# The elaborated module names carry each instance's path, for example hic_sync$hic.u_bridge.u_request.
+# the elaborated module names carry each instance's path, for example hic_sync$hic.u_bridge.u_request.
 set wrappers [tee -q -s result.string select -list-mod {hic_sync$*} {hic_reset_sync$*} {hic_clock_mux$*}]
 set channel [open $build/scan_exclude.txt w]
 foreach module [split [string trim $wrappers] "\n"] {
@@ -40,7 +40,7 @@ close $channel
 synth -top $top -flatten -run :fine
 
 # parallel-prefix adders
-# The default carry map is a ripple chain, which misses 814 ps at 35 bits and more.
+# the default carry map is a ripple chain, which misses 814 ps at 35 bits and more.
 techmap -map +/techmap.v -map +/choices/han-carlson.v
 synth -top $top -run fine:check -noabc
 
@@ -55,7 +55,7 @@ dfflibmap -liberty $lvt_seq -dont_use DFFHQx4_ASAP7_75t_L -dont_use DFFLQx4_ASAP
 opt
 
 # logic in lvt
-# No adder map, and no SLVT here: abc would take SLVT wherever it is faster at equal area. Vt swaps are left
+# no adder map, and no SLVT here: abc would take SLVT wherever it is faster at equal area. vt swaps are left
 # to the timing repair after placement.
 set dont_use {}
 foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*} {

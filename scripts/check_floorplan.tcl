@@ -24,7 +24,8 @@ proc expect {condition text} {
 # flow settings
 expect {$core_utilization == 0.54} "utilization target $core_utilization"
 expect {$core_aspect <= 1.4 && $max_aspect <= 1.4} "aspect setting $core_aspect, limit $max_aspect"
-expect {$macro_channel >= 14 && $macro_edge_clearance >= 14} "channel $macro_channel um, edge clearance $macro_edge_clearance um"
+expect {$macro_channel >= 14 && $macro_edge_clearance >= 14} \
+  "channel $macro_channel um, edge clearance $macro_edge_clearance um"
 expect {$top_routing_layer eq "M7" && [string match *-M7 $signal_layers] && [string match *-M7 $clock_layers]} \
   "routing layers $signal_layers, clock $clock_layers"
 expect {$core_chains == 15} "$core_chains core chains"
@@ -54,7 +55,8 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100 * $used / ($core_width * $core_height)}]
-expect {abs($utilization - 54) <= 3} [format "utilization %.1f%% (cells, taps and macros over the core)" $utilization]
+expect {abs($utilization - 54) <= 3} \
+  [format "utilization %.1f%% (cells, taps and macros over the core)" $utilization]
 
 # macros
 set orientations {u_bank0 MY u_bank1 MY u_bank2 R0 u_bank3 R0 u_capture0 MY u_capture1 R0}
@@ -65,7 +67,8 @@ foreach inst $macros {
   set box [$inst getBBox]
   dict set boxes $name [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
   regexp {(u_bank[0-3]|u_capture[01])\.u_ram$} $name -> key
-  expect {[info exists key] && [$inst getOrient] eq [dict get $orientations $key]} "$name orientation [$inst getOrient]"
+  expect {[info exists key] && [$inst getOrient] eq [dict get $orientations $key]} \
+    "$name orientation [$inst getOrient]"
   unset -nocomplain key
   expect {[$inst isFixed]} "$name fixed"
   foreach {edge distance} [list \
@@ -84,7 +87,8 @@ proc box_of {pattern} {
   return {0 0 0 0}
 }
 lassign [box_of *u_bank0.u_ram] x0
-expect {abs($x0 - [um [$core xMin]] - $history_x) <= 5} [format "history west column at x %.2f um in the core" [expr {$x0 - [um [$core xMin]]}]]
+set history_column [expr {$x0 - [um [$core xMin]]}]
+expect {abs($history_column - $history_x) <= 5} [format "history west column at x %.2f um in the core" $history_column]
 set names [dict keys $boxes]
 for {set i 0} {$i < [llength $names]} {incr i} {
   for {set j [expr {$i + 1}]} {$j < [llength $names]} {incr j} {
@@ -95,13 +99,15 @@ for {set i 0} {$i < [llength $names]} {incr i} {
     set gap [expr {max($gap_x, $gap_y)}]
     set abutted [expr {($gap_x == 0 && $gap_y == 0)}]
     if {$gap < 40} {
-      expect {$abutted || $gap >= 14} [format "channel %.2f um between %s and %s" $gap [lindex $names $i] [lindex $names $j]]
+      expect {$abutted || $gap >= 14} \
+        [format "channel %.2f um between %s and %s" $gap [lindex $names $i] [lindex $names $j]]
     }
   }
 }
 lassign [box_of *u_capture1.u_ram] c1x0 c1y0 c1x1
 lassign [box_of *u_capture0.u_ram] c0x0 c0y0
-expect {$c1x1 == [um [$core xMax]] && $c1y0 == [um [$core yMin]] && $c0y0 == [um [$core yMin]]} "capture memories flush with the south edge, C1 with the east edge"
+expect {$c1x1 == [um [$core xMax]] && $c1y0 == [um [$core yMin]] && $c0y0 == [um [$core yMin]]} \
+  "capture memories flush with the south edge, C1 with the east edge"
 
 # keep-outs
 set intruders 0
@@ -126,7 +132,9 @@ foreach blockage [$block getBlockages] {
 expect {$soft >= 2} "$soft soft blockages in the channels"
 
 # pins
-set sides {obs_* west rxi_* west rxo_* east h* south scan_* south rst_n south clk_a north clk_b north clk_sel north}
+set sides {
+  obs_* west rxi_* west rxo_* east h* south scan_* south rst_n south clk_a north clk_b north clk_sel north
+}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -144,6 +152,10 @@ foreach bterm [$block getBTerms] {
       set pin_layer [[$pin_box getTechLayer] getName]
     }
   }
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin]
+      || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    miss "pin $name reaches outside the die"
+  }
   set side ""
   if {[$box xMin] == [$die xMin]} { set side west }
   if {[$box xMax] == [$die xMax]} { set side east }
@@ -157,7 +169,8 @@ pass "pin sides checked"
 foreach name {clk_a clk_b} {
   set box [[$block findBTerm $name] getBBox]
   set offset [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0) / [$die dx]}]
-  expect {$offset <= 0.05} [format "%s %.1f%% of the width from the middle of the north edge" $name [expr {100 * $offset}]]
+  expect {$offset <= 0.05} \
+    [format "%s %.1f%% of the width from the middle of the north edge" $name [expr {100 * $offset}]]
 }
 
 # scan chains
@@ -193,6 +206,34 @@ proc clock_root {inst} {
   }
   return ""
 }
+# repair and hold buffers may sit on the chain and enable nets
+proc through_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend found {*}[through_buffers [[$inst findITerm Y] getNet]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+proc source_net {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
 set chained {}
 set lengths {}
 set scan_enable [$block findNet scan_en]
@@ -207,11 +248,11 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
   set net [$input getNet]
   set length 0
   set roots {}
-  set tail ""
+  set wrong_enable 0
   while {1} {
     set next ""
     set sinks 0
-    foreach iterm [$net getITerms] {
+    foreach iterm [through_buffers $net] {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         set next [$iterm getInst]
         incr sinks
@@ -229,8 +270,8 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
       break
     }
     dict set chained [$next getName] $chain
-    if {[[$next findITerm SE] getNet] ne $scan_enable} {
-      miss "[$next getName] SE is not on scan_en"
+    if {[source_net [[$next findITerm SE] getNet]] ne $scan_enable} {
+      incr wrong_enable
     }
     foreach path $excluded {
       if {[string first "$path." [$next getName]] == 0} {
@@ -239,16 +280,20 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
     }
     dict set roots [clock_root $next] 1
     incr length
-    set tail $next
     set net [[$next findITerm QN] getNet]
   }
+  expect {$wrong_enable == 0} "chain $chain: $wrong_enable flops with SE off scan_en"
   set gate_ok 0
-  set output_net [$output getNet]
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set gate [$iterm getInst]
-      set inputs [lmap pin {A B} {[$gate findITerm $pin] getNet}]
-      set gate_ok [expr {[string match AND2* [[$gate getMaster] getName]] && $net in $inputs && $scan_mode in $inputs}]
+  foreach iterm [through_buffers $net] {
+    set gate [$iterm getInst]
+    if {[string match AND2* [[$gate getMaster] getName]]} {
+      set output_net [[$gate findITerm Y] getNet]
+      set other_input [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]
+      set enable_net [source_net [[$gate findITerm $other_input] getNet]]
+      if {$enable_net eq $scan_mode && [llength [$output_net getBTerms]]
+          && [[lindex [$output_net getBTerms] 0] getName] eq "scan_out\[$chain\]"} {
+        set gate_ok 1
+      }
     }
   }
   expect {$gate_ok} "chain $chain ends in an AND of its tail and scan_mode at scan_out\[$chain\]"

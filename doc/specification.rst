@@ -402,3 +402,57 @@ flops and the crossing synchronizers are not scanned. The reset synchronizers'
 outputs are forced inactive while ``scan_mode`` is 1. Clock gates are
 ``ICGx1`` cells with their test pin on ``scan_en``. Each gate's enable is ORed
 with the core reset, so gated registers are reset too.
+
+Floorplan
+---------
+
+The outline is sized from the synthesized cell area. The logic area after scan
+swap is 11,973 um², and an allowance for repair buffers and the scan output
+gates, the taps and the six macros (4,213 um²) at 54% utilization give a core of
+192.46 x 160.38 um (aspect 1.20) in a die of 196.78 x 164.70 um. The outline
+will be fixed at RTL freeze, and is derived again from each synthesis until
+then. Data flows from west to east.
+
+=====================  ==========================================================
+Region                 Contents
+=====================  ==========================================================
+West edge              ``obs_*`` (upper half) and ``rxi_*`` (lower half) pins
+West-centre            history banks H0 and H1 stacked at x = 30 um in MY (pins
+                       east), H2 and H3 stacked in R0 (pins west), with a 20 um
+                       channel between the columns for the write and read
+                       registers and the macros' hold buffers
+Centre                 interpolator, gain, basis generator, NCOs, LMS engine
+East                   canceller MACs, adder trees, subtraction, ``rxo_*`` pins
+                       in the middle of the east edge
+South-east             capture memories C0 (MY) and C1 (R0, flush with the east
+                       edge), both flush with the south edge, pins facing a
+                       20 um channel with the correlator
+South, middle          AHB and scan pins, slave, bridge and registers
+North, middle          ``clk_a``, ``clk_b`` and ``clk_sel`` pins, the clock
+                       select and the root of the tree
+=====================  ==========================================================
+
+Macros are flush with the core edge or at least 14 um from it, so that the rows
+beside them get taps. Each macro has a 2 um halo, and the channels carry soft
+blockages. Taps are placed every 25 um.
+
+Power grid
+~~~~~~~~~~
+
+Rails run on M1 and M2 along the rows. Straps run on M5 (0.12 um every 5.4 um)
+and M6 (0.288 um every 5.4 um), and a mesh on M8 and M9 (1.6 um every 21.6 um)
+carries the block's supply pins. pdngen builds no via stack from M6 to M8, so M7
+has a 0.544 um strap under each M9 strap, which takes about 5% of its signal
+tracks. Over each macro, M5 straps every 2.16 um join the macro's M4 supply bars
+to the M6 straps. Signals route on M2 to M7.
+
+Clock tree
+~~~~~~~~~~
+
+One tree, rooted at the ``AO222x2`` select in the middle of the north edge,
+reaches every flop and the six macro clock pins. A strong buffer is fixed beside
+the select gate, the clock buffers are SLVT, and clock wires are estimated on M5.
+The macro clock pins are disconnected before the tree is built and each hung on
+a leaf of its own afterwards, since one macro clock pin loads as much as about
+25 flops. The budget is 40 ps from the port to the root and 290 ps from the root
+to the farthest sink.

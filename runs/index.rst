@@ -70,3 +70,13 @@ record below the table.
      - n/a
      - n/a
      - 79,418 cells, 16,523 um², 52%
+   * - 6 :doc:`tree_leaves`
+     - 648bba2
+     - placement and trial tree
+     - −0.2
+     - −0.2
+     - +112.8
+     - −21.3
+     - n/a
+     - n/a
+     - 79,418 cells, 53.5%

@@ -6,7 +6,7 @@ The block is implemented flat in ASAP7 at 1,228.8 MHz (mode A), with mode B (983
 
 ![Placement of hic](doc/images/hic_place.png)
 
-Placement after run 5 (commit 8c1f7b6): flops coloured by unit (equalizer blue, history cyan, interpolator green, basis olive, canceller red, LMS engine orange, calibration purple, registers and bridge brown, sequencer pink), other cells grey, macros outlined. The history macros are on the west side and the capture memories in the south-east corner. The picture is drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py`.
+Placement of run 5 (commit 8c1f7b6): flops coloured by unit (equalizer blue, history cyan, interpolator green, basis olive, canceller red, LMS engine orange, calibration purple, registers and bridge brown, sequencer pink), other cells grey, macros outlined. The history macros are on the west side and the capture memories in the south-east corner. The picture is drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py`.
 
 ## Targets and results
 
@@ -14,18 +14,18 @@ Figures name the run that made them. Timing is at SS (0.63 V, 100 C) with 5% OCV
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, mode A | 1,228.8 MHz (813.8 ps) | placed WNS −2.9 ps, TNS −6.2 ps | run 5, `build/hic/place_func_A.rpt` |
-| Clock, mode B | 983.04 MHz (1,017.3 ps) | placed WNS +134.4 ps | run 5 |
-| Scan shift | 100 MHz | placed WNS +652.6 ps | run 5 |
+| Clock, mode A | 1,228.8 MHz (813.8 ps) | placed WNS −0.2 ps, TNS −0.2 ps | run 6, `build/hic/place_func_A.rpt` |
+| Clock, mode B | 983.04 MHz (1,017.3 ps) | placed WNS +112.8 ps | run 6 |
+| Scan shift | 100 MHz | placed WNS +665.6 ps | run 6 |
 | Throughput, mode A | 5 cycles a sample | 5.00 | bench `workload` |
 | Throughput, mode B | 8 cycles a sample | 8.00 | bench `mode_b` |
 | RX in to RX out latency | 5 cycles | 4 | bench `workload` |
 | Coefficient step in use | 7 cycles after the residual | 4 (s+3 to s+7, by construction; bit-exact at slot spacings 5 to 8) | bench `backpressure` |
-| Clock insertion delay | 350 ps | 371.2 ps max, 291.9 ps min (trial tree, func_A) | run 5 |
-| Skew within the core clock | 80 ps | 79.2 ps (trial tree) | run 5 |
-| Mode difference at port registers | 25 ps | 3.6 ps (trial tree) | run 5 |
-| SLVT share | 32% of cells | not measured yet | |
-| Outline | aspect ≤ 1.4, 54% utilization | 194.51 x 162.27 um core, aspect 1.20, 52.3% placed | run 5 |
+| Clock insertion delay | 350 ps | 343.7 ps func_A, 341.1 ps func_B (trial tree, before repair) | run 6 |
+| Skew within the core clock | 80 ps | 71.3 ps (trial tree) | run 6 |
+| Mode difference at port registers | 25 ps | 2.7 ps (trial tree) | run 6 |
+| SLVT share | 32% of cells | 0.1% (42 of 80,150) after placement | run 6 |
+| Outline | aspect ≤ 1.4, 54% utilization | 192.46 x 160.38 um core, aspect 1.20, 53.5% placed | run 6 |
 | Static IR drop | 3% per rail | not measured yet | |
 | Setup and hold in all modes, routed | slack ≥ 0 | not routed yet | |
 | Cells | planned 50,000 | 79,531 at 6 taps (the plan is corrected) | run 3 |
@@ -37,7 +37,7 @@ The synthesis and placement figures come from the commits named in `runs/index.r
 
 Closed: the specification and interface, the review table, the bit-exact model and its cases, the RTL at full size, the bench (11 runs, all passing, lines and branches 100% covered, 28 of 30 mutants caught), the constraints for the three modes, and the flow through placement and a trial clock tree, held to the floorplan and scan targets by `scripts/check_floorplan.tcl`.
 
-Open: the clock tree's insertion delay is over its limit in the trial tree; hold repair, routing, GDS, the hand-off views and the full sign-off have not run. The locked limits give `scan_in` an input delay only in scan shift, which `signoff/pending` lists.
+Open: the repair after the clock tree (setup −101.9 ps on clock-gate enables and hold −42.9 ps in func_A before repair), routing, GDS, the hand-off views and the full sign-off have not run. The locked limits give `scan_in` an input delay only in scan shift, which `signoff/pending` lists.
 
 ## Use
 

@@ -121,3 +121,15 @@ early: $(BUILD_DIR)/place.odb
 
 ci:
 	bash scripts/ci.sh
+
+# the project's own simulations
+.PHONY: sim-clock-switch sim-four-state sim-scan-shift
+
+sim-clock-switch:
+	tests/clock_switch/run.sh
+
+sim-four-state:
+	tests/four_state/run.sh
+
+sim-scan-shift: $(BUILD_DIR)/place.odb
+	tests/scan_shift/run.sh $(BUILD_DIR)/place.odb $(BUILD_DIR)/scan_chains.txt

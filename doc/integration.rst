@@ -62,7 +62,7 @@ therefore restart together, with no samples of the old numbering in flight.
 Resets
 ------
 
-``rst_n`` must stay low for at least 20 ns and ``hresetn`` for at least 15 ns.
+Both resets must be asserted at power-up, since each initializes only its own side. ``rst_n`` must stay low for at least 20 ns and ``hresetn`` for at least 15 ns.
 Both may be asserted at any time. After ``rst_n`` rises, the streams and the
 core registers are available within 12.3 ns. While ``rst_n`` is low, AHB
 accesses to the core end with an ERROR response. ``hresetn`` alone leaves the

@@ -23,6 +23,9 @@ step bench
 step place
 step check-floorplan
 step early
+step sim-clock-switch
+step sim-four-state
+step sim-scan-shift
 
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed:$failures"

@@ -24,6 +24,7 @@ Figures name the run that made them. Timing is at SS (0.63 V, 100 C) with 5% OCV
 | Clock insertion delay | 350 ps | 343.7 ps func_A, 341.1 ps func_B (trial tree, before repair) | run 6 |
 | Skew within the core clock | 80 ps | 71.3 ps (trial tree) | run 6 |
 | Mode difference at port registers | 25 ps | 2.7 ps (trial tree) | run 6 |
+| Shortest phase of the muxed clock, A to B to A | 400 ps | 406 ps (zero-delay cell models, so only the ideal half period of CLK_A) | `make sim-clock-switch`, commit dabb739 |
 | SLVT share | 32% of cells | 0.1% (42 of 80,150) after placement | run 6 |
 | Outline | aspect ≤ 1.4, 54% utilization | 192.46 x 160.38 um core, aspect 1.20, 53.5% placed | run 6 |
 | Static IR drop | 3% per rail | not measured yet | |
@@ -43,7 +44,7 @@ Open: the repair after the clock tree (setup −101.9 ps on clock-gate enables a
 
 Required tools: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with NumPy, GNU make, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the model's self-test, regenerates the cases and tables and checks them against the committed ones, runs `signoff run signoff/hic.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run signoff/hic.toml --early build/hic/place.odb`, and ends with a line `N passed, N failed`.
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the model's self-test, regenerates the cases and tables and checks them against the committed ones, runs `signoff run signoff/hic.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check, `signoff run signoff/hic.toml --early build/hic/place.odb` and the three simulations below, and ends with a line `N passed, N failed`.
 
 | Target | What it does |
 |---|---|
@@ -52,6 +53,9 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It run
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make bench` | the sign-off's function checks on the RTL |
 | `make early` | the sign-off's early checks on the placed database |
+| `make sim-clock-switch` | A to B to A under traffic with the kit's model of the select gate; checks every phase of the core clock against 400 ps and the output bit-exactly |
+| `make sim-four-state` | Icarus from an unknown start: no control output unknown after each reset |
+| `make sim-scan-shift` | shifts through every chain of the placed netlist and checks its length and inversion |
 
 `build/` may be a link to a cache folder; everything in it is rebuilt from committed files.
 

@@ -80,3 +80,13 @@ record below the table.
      - n/a
      - n/a
      - 79,418 cells, 53.5%
+   * - 7 :doc:`route_first`
+     - working tree after aaa3e86
+     - global route; detailed route in progress
+     - +0.35 (global route)
+     - n/a
+     - +94.5 (tree)
+     - +5.0
+     - 0
+     - 3 (4th guide iteration of a first detailed route)
+     - 86,727 cells

@@ -38,7 +38,7 @@ The synthesis and placement figures come from the commits named in `runs/index.r
 
 Closed: the specification and interface, the review table, the bit-exact model and its cases, the RTL at full size, the bench (11 runs, all passing, lines and branches 100% covered, 28 of 30 mutants caught), the constraints for the three modes, and the flow through placement and a trial clock tree, held to the floorplan and scan targets by `scripts/check_floorplan.tcl`.
 
-Open: the repair after the clock tree (setup −101.9 ps on clock-gate enables and hold −42.9 ps in func_A before repair), routing, GDS, the hand-off views and the full sign-off have not run. The locked limits give `scan_in` an input delay only in scan shift, which `signoff/pending` lists.
+In progress: the tree stage with repair (func_A −2.0 ps setup and +2.5 ps hold after it, run 7), global routing without overflow, and the first detailed route. Open: a routed database, GDS, the hand-off views and the full sign-off have not been completed. The locked limits give `scan_in` an input delay only in scan shift, which `signoff/pending` lists.
 
 ## Use
 

@@ -24,13 +24,17 @@ OPENROAD := openroad -no_init -exit
 TIME := /usr/bin/time -f "%e s, %M kB"
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/checks.tcl
 
-.PHONY: synth floorplan pdn place cts check-floorplan clean FORCE
+.PHONY: synth floorplan pdn place cts shift-hold grt route finish clock-report signoff check-floorplan clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.reports
 cts: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/cts.reports
+shift-hold: $(BUILD_DIR)/shift_hold.odb
+grt: $(BUILD_DIR)/grt.odb
+route: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.reports
+finish: $(BUILD_DIR)/final.gds
 
 # content stamps
 # a stage's stamp holds a hash of its inputs and of the stamp before it, and is rewritten only when that
@@ -77,6 +81,44 @@ $(BUILD_DIR)/cts.hash: $(BUILD_DIR)/place.hash FORCE
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.hash $(BUILD_DIR)/place.odb
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD_DIR)/shift_hold.hash: $(BUILD_DIR)/cts.hash FORCE
+	$(call stamp,shift_hold,$< constraints/hic_scan_shift.sdc flow/shift_hold.tcl $(FLOW_COMMON))
+
+$(BUILD_DIR)/shift_hold.odb: $(BUILD_DIR)/shift_hold.hash $(BUILD_DIR)/cts.odb
+	$(call run,shift_hold,$(OPENROAD) flow/shift_hold.tcl)
+
+$(BUILD_DIR)/grt.hash: $(BUILD_DIR)/shift_hold.hash FORCE
+	$(call stamp,grt,$< $(SDC) flow/global_route.tcl $(FLOW_COMMON))
+
+$(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.hash $(BUILD_DIR)/shift_hold.odb
+	$(call run,grt,$(OPENROAD) flow/global_route.tcl)
+
+$(BUILD_DIR)/route.hash: $(BUILD_DIR)/grt.hash FORCE
+	$(call stamp,route,$< $(SDC) flow/route.tcl $(FLOW_COMMON))
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.hash $(BUILD_DIR)/grt.odb
+	$(call run,route,$(OPENROAD) flow/route.tcl)
+
+$(BUILD_DIR)/final.hash: $(BUILD_DIR)/route.hash FORCE
+	$(call stamp,final,$< flow/final.tcl $(FLOW_COMMON))
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.hash $(BUILD_DIR)/route.odb
+	$(call run,final,$(OPENROAD) flow/final.tcl)
+
+$(BUILD_DIR)/gds.hash: $(BUILD_DIR)/final.hash FORCE
+	$(call stamp,finish,$< flow/finish.py)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.hash $(BUILD_DIR)/final.odb
+	$(call run,finish,klayout -b -r flow/finish.py)
+
+clock-report: $(BUILD_DIR)/final.odb
+	$(OPENROAD) scripts/clock_report.tcl
+
+# the clock report runs after sign-off, whatever its verdict, and either failure fails the target
+signoff: route finish
+	@signoff run signoff/hic.toml -j $(THREADS) --out build/signoff/full; verdict=$$?; \
+	  $(OPENROAD) scripts/clock_report.tcl || exit 1; exit $$verdict
 
 # timing of each mode in a session of its own, as sign-off reads it
 $(BUILD_DIR)/%.reports.hash: $(BUILD_DIR)/%.hash FORCE

@@ -135,5 +135,40 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
+# repair at SS and FF
+# both corners are loaded, so setup is repaired at SS and hold at FF in one pass. the hold margin covers
+# the change from estimated to extracted wires.
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# threshold voltage share
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {100.0 * $slvt / $cells}]
+utl::info FLW 40 [format "%d cells, %d SLVT (%.1f%%)" $cells $slvt $slvt_share]
+if {$slvt_share > 32} {
+  utl::error FLW 41 "SLVT share above 32%"
+}
+
+# reports
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
 write_db $build/cts.odb
 file copy -force $::env(SDC) $build/cts.sdc

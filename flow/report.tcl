@@ -20,7 +20,12 @@ if {$mode eq "scan_shift"} {
   set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
 }
 check_constraints
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  read_spef -corner SS $build/final.spef
+  read_spef -corner FF $build/final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # slack
 set setup_wns [sta::worst_slack -corner SS -max]

@@ -90,3 +90,13 @@ record below the table.
      - 0
      - 3 (4th guide iteration of a first detailed route)
      - 86,727 cells
+   * - 8 :doc:`route_final`
+     - 5c7b5e1
+     - detailed route, GDS; sign-off started
+     - −6.9 (extracted)
+     - −9.7
+     - +116.9
+     - +2.0 (A, B), −6.0 (shift)
+     - 0
+     - 2
+     - 440,263 fillers added

@@ -31,3 +31,29 @@ reason = "scan flops, chains and the scan_out gates are added by the placement s
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "only word accesses are served, so the byte address bits are unused, and the slave treats NONSEQ and SEQ alike"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["clk_sel"]
+reason = "clk_sel is asynchronous; each clock's falling-edge chain and the core's switch detector take it through their own synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.acknowledge", "u_bridge.request", "u_clock_mux.enable_a", "u_clock_mux.enable_b"]
+reason = "the bridge's four-phase request and acknowledge, and each clock-mux enable seen by the other clock, cross through two-stage synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func_A", "func_B"]
+reason = "rst_n asserts asynchronously and is released through the core, bridge and clock-mux synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_data", "u_bridge.held_write", "u_bridge.held_address", "u_bridge.response_data", "u_bridge.response_error"]
+reason = "held stable while the request or acknowledge is up, and sampled only after that signal's synchronizer"

@@ -28,7 +28,7 @@ Figures name the run that made them. Timing is at SS (0.63 V, 100 C) with 5% OCV
 | SLVT share | 32% of cells | 0.1% (42 of 80,150) after placement | run 6 |
 | Outline | aspect ≤ 1.4, 54% utilization | 192.46 x 160.38 um core, aspect 1.20, 53.5% placed | run 6 |
 | Static IR drop | 3% per rail | not measured yet | |
-| Setup and hold in all modes, routed | slack ≥ 0 | not routed yet | |
+| Setup and hold in all modes, routed | slack ≥ 0 | func_A −6.9 ps setup, func_B +116.9 ps, scan_shift hold −6.0 ps (flow's extracted report, not sign-off) | run 8 |
 | Cells | planned 50,000 | 79,531 at 6 taps (the plan is corrected) | run 3 |
 | Cancellation depth (model) | | 30.9 dB square, 25.9 dB cube | `python3 model/depth.py` |
 
@@ -38,7 +38,7 @@ The synthesis and placement figures come from the commits named in `runs/index.r
 
 Closed: the specification and interface, the review table, the bit-exact model and its cases, the RTL at full size, the bench (11 runs, all passing, lines and branches 100% covered, 28 of 30 mutants caught), the constraints for the three modes, and the flow through placement and a trial clock tree, held to the floorplan and scan targets by `scripts/check_floorplan.tcl`.
 
-In progress: the tree stage with repair (func_A −2.0 ps setup and +2.5 ps hold after it, run 7), global routing without overflow, and the first detailed route. Open: a routed database, GDS, the hand-off views and the full sign-off have not been completed. The locked limits give `scan_in` an input delay only in scan shift, which `signoff/pending` lists.
+In progress: the first routed database and GDS exist (run 8), with func_A setup −6.9 ps and scan_shift hold −6.0 ps after extraction and 2 routing markers beside the history SRAMs. A whole sign-off run was started on it and had not finished; of its checks, structure and crossings failed on missing entries, which are now listed, and slack and routing are in `signoff/pending`. The routed clock report, the hand-off views and RTL freeze are open. The locked limits give `scan_in` an input delay only in scan shift, which `signoff/pending` lists.
 
 ## Use
 

@@ -11,9 +11,11 @@ CLOCK_PERIOD_PS := 813.8
 THREADS := 8
 YOSYS_THREADS := 4
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
-# a frozen outline, in um; empty until the outline is fixed, and the floorplan derives it from the cell area
-CORE_WIDTH :=
-CORE_HEIGHT :=
+# the outline, in um, fixed at RTL freeze: 54% utilization of the synthesized logic after scan, the six
+# macros and the allowance for repair buffers, at an aspect of 1.2. the die adds 2.16 um on each side.
+# empty values let the floorplan derive the outline from the cell area again.
+CORE_WIDTH := 192.402
+CORE_HEIGHT := 160.38
 
 export TOP BUILD_DIR SDC CLOCK_PERIOD_PS THREADS YOSYS_THREADS RTL_FILES
 ifneq ($(CORE_WIDTH),)
@@ -24,7 +26,7 @@ OPENROAD := openroad -no_init -exit
 TIME := /usr/bin/time -f "%e s, %M kB"
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/checks.tcl
 
-.PHONY: synth floorplan pdn place cts shift-hold grt route finish clock-report signoff check-floorplan clean FORCE
+.PHONY: synth floorplan pdn place cts shift-hold grt route finish views clock-report signoff check-floorplan check-routed clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -35,13 +37,14 @@ shift-hold: $(BUILD_DIR)/shift_hold.odb
 grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.reports
 finish: $(BUILD_DIR)/final.gds
+views: $(BUILD_DIR)/views.done
 
 # content stamps
 # a stage's stamp holds a hash of its inputs and of the stamp before it, and is rewritten only when that
 # hash changes, so a stage reruns on a change of content and not of date alone.
 define stamp
 	@mkdir -p $(BUILD_DIR)
-	@(echo "$(CORE_WIDTH) $(CORE_HEIGHT)"; cat $(2)) | sha256sum > $@.new
+	@(echo "$(3)"; cat $(2)) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1) inputs changed"; fi
 endef
 
@@ -59,7 +62,7 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.hash
 	$(call run,synth,yosys -c flow/synth.tcl)
 
 $(BUILD_DIR)/floorplan.hash: $(BUILD_DIR)/synth.hash FORCE
-	$(call stamp,floorplan,$< $(SDC) flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON))
+	$(call stamp,floorplan,$< $(SDC) flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON),$(CORE_WIDTH) $(CORE_HEIGHT))
 
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.hash $(BUILD_DIR)/synth.v
 	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
@@ -112,13 +115,35 @@ $(BUILD_DIR)/gds.hash: $(BUILD_DIR)/final.hash FORCE
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.hash $(BUILD_DIR)/final.odb
 	$(call run,finish,klayout -b -r flow/finish.py)
 
+# hand-off views: LEF, netlists, constraints and parasitics in one session, then one Liberty view for each
+# mode and corner, each in a session of its own
+VIEW_CORNERS := SS TT FF
+$(BUILD_DIR)/views.hash: $(BUILD_DIR)/final.hash FORCE
+	$(call stamp,views,$< flow/views.tcl $(foreach mode,$(MODES),constraints/hic_$(mode).sdc) $(FLOW_COMMON))
+
+$(BUILD_DIR)/views.done: $(BUILD_DIR)/views.hash $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
+	@rm -rf $(BUILD_DIR)/views
+	$(call run,views_abstract,env VIEW=abstract $(OPENROAD) flow/views.tcl)
+	@for mode in $(MODES); do for corner in $(VIEW_CORNERS); do \
+	  echo "views $$mode $$corner"; \
+	  env VIEW="$$mode $$corner" $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/views_$${mode}_$$corner.log 2>&1 \
+	    || { tail -30 $(BUILD_DIR)/views_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/hic.gds
+	@ls $(BUILD_DIR)/views > $@
+
 clock-report: $(BUILD_DIR)/final.odb
 	$(OPENROAD) scripts/clock_report.tcl
 
-# the clock report runs after sign-off, whatever its verdict, and either failure fails the target
-signoff: route finish
-	@signoff run signoff/hic.toml -j $(THREADS) --out build/signoff/full; verdict=$$?; \
-	  $(OPENROAD) scripts/clock_report.tcl || exit 1; exit $$verdict
+# the project's own checks run after sign-off, whatever its verdict, and any failure fails the target
+OWN_CHECKS := clock-report check-routed sim-scan-shift sim-four-state sim-clock-switch
+signoff: route finish views
+	@signoff run signoff/hic.toml -j $(THREADS) --out build/signoff/full; verdict=$$?; failed=""; \
+	  for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	  echo "own checks passed: $(OWN_CHECKS)"; exit $$verdict
 
 # timing of each mode in a session of its own, as sign-off reads it
 $(BUILD_DIR)/%.reports.hash: $(BUILD_DIR)/%.hash FORCE
@@ -136,6 +161,10 @@ $(BUILD_DIR)/%.reports: $(BUILD_DIR)/%.reports.hash $(BUILD_DIR)/%.odb
 
 check-floorplan: $(BUILD_DIR)/place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+# the same targets on the routed database, with the routing layers read from its DEF
+check-routed: $(BUILD_DIR)/final.odb
+	env CHECK_DB=$(BUILD_DIR)/final.odb CHECK_DEF=$(BUILD_DIR)/final.def $(OPENROAD) scripts/check_floorplan.tcl
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -22,7 +22,11 @@ set_case_analysis 1 [get_pins $core_select/A1]
 set_case_analysis 0 [get_pins $core_select/B1]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+# a timing view for the chip level is written without the driving cell, which would otherwise count in
+# every arc from an input
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # derates

@@ -345,6 +345,21 @@ output sample already offered stays on ``rxo_tdata`` with ``rxo_tvalid`` high
 until it is taken. Both clocks must run whenever ``rst_n`` changes or
 ``clk_sel`` changes.
 
+Register access in the core
+---------------------------
+
+The bridge takes a request into the core in the cycle after its synchronizer
+sees it, and holds the address, the write flag and the write data there until
+the access ends. A register or coefficient access lasts two core cycles: a
+write takes effect at the end of the first, and the read word is taken at the
+end of the second. The coefficient files decode the held address into a
+register in the first cycle, and the register word is registered in the same
+cycle, so that each read path starts at a register and spans one cycle. A
+coefficient read returns the value held one cycle after the access started;
+during adaptation that is the value before or after a step, as the interface
+specification allows. Capture memory accesses end when the capture unit
+answers.
+
 Resets
 ------
 
@@ -406,12 +421,13 @@ with the core reset, so gated registers are reset too.
 Floorplan
 ---------
 
-The outline is sized from the synthesized cell area. The logic area after scan
-swap is 11,973 um², and an allowance for repair buffers and the scan output
-gates, the taps and the six macros (4,213 um²) at 54% utilization give a core of
-192.46 x 160.38 um (aspect 1.20) in a die of 196.78 x 164.70 um. The outline
-will be fixed at RTL freeze, and is derived again from each synthesis until
-then. Data flows from west to east.
+The outline was sized from the synthesized cell area and is fixed since RTL
+freeze. At freeze, the logic area after scan swap is 11,970 um², and an
+allowance of 3% for repair buffers and the scan output gates, the taps and the
+six macros (4,213 um²) at 54% utilization give a core of 192.402 x 160.38 um
+(3,563 sites by 594 rows, aspect 1.20) in a die of 196.722 x 164.70 um. The
+Makefile holds this outline (``CORE_WIDTH``, ``CORE_HEIGHT``). Data flows from
+west to east.
 
 =====================  ==========================================================
 Region                 Contents
@@ -420,7 +436,9 @@ West edge              ``obs_*`` (upper half) and ``rxi_*`` (lower half) pins
 West-centre            history banks H0 and H1 stacked at x = 30 um in MY (pins
                        east), H2 and H3 stacked in R0 (pins west), with a 20 um
                        channel between the columns for the write and read
-                       registers and the macros' hold buffers
+                       registers and the macros' hold buffers; the two banks of
+                       a stack stand 2.16 um apart, a gap without rows that
+                       gives the router room beside the lower bank's top pins
 Centre                 interpolator, gain, basis generator, NCOs, LMS engine
 East                   canceller MACs, adder trees, subtraction, ``rxo_*`` pins
                        in the middle of the east edge

@@ -139,7 +139,7 @@ report_worst_slack -min
 # both corners are loaded, so setup is repaired at SS and hold at FF in one pass. the hold margin covers
 # the change from estimated to extracted wires.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -81,11 +81,12 @@ set core_bottom $core_margin
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
 
-set stack_height [expr {2 * $macro_height}]
+set stack_height [expr {2 * $macro_height + $macro_stack_gap}]
 set stack_bottom [on_pin_grid [expr {$core_bottom + ($core_height - $stack_height) / 2}]]
 if {$stack_bottom - $core_bottom < $macro_edge_clearance} {
   set stack_bottom [on_pin_grid [expr {$core_top - $stack_height}]]
 }
+set stack_upper [on_pin_grid [expr {$stack_bottom + $macro_height + $macro_stack_gap}]]
 set west_column [expr {$core_left + $history_x}]
 set east_column [expr {$west_column + $macro_width + $macro_channel}]
 set capture_east [expr {$core_right - $macro_width}]
@@ -96,9 +97,9 @@ if {$capture_west - ($east_column + $macro_width) < $macro_edge_clearance
 }
 
 set macro_places [dict create \
-  0 [list $west_column [expr {$stack_bottom + $macro_height}] MY] \
+  0 [list $west_column $stack_upper MY] \
   1 [list $west_column $stack_bottom MY] \
-  2 [list $east_column [expr {$stack_bottom + $macro_height}] R0] \
+  2 [list $east_column $stack_upper R0] \
   3 [list $east_column $stack_bottom R0]]
 set capture_places [dict create \
   0 [list $capture_west $core_bottom MY] \

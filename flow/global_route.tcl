@@ -26,9 +26,9 @@ report_tns
 
 # repair against the routed wires
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion_repair.rpt
 check_placement -verbose

@@ -17,11 +17,42 @@ global_placement -density $place_density -routability_driven
 source flow/scan_stitch.tcl
 check_constraints
 
+# constants
+# synthesis ties every constant to one tie cell, whose net then spans the die; each load gets a tie
+# cell of its own beside it.
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
+# port buffers
+# every port that switches meets one buffer, so that the neighbours drive and load a known cell.
+# buffer_ports leaves out the clock inputs, which get theirs ahead of the clock selects here.
+set block [ord::get_db_block]
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach name $clock_ports {
+  set net [[$block findBTerm $name] getNet]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $clock_port_buffer -buffer_name port_buffer_$name
+}
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set iterms [[$bterm getNet] getITerms]
+  # inputs that nothing reads (listed in the sign-off configuration) have no load
+  if {[llength $iterms] == 0} continue
+  set master [[[lindex $iterms 0] getInst] getMaster]
+  if {[llength $iterms] != 1 || ![string match BUF* [$master getName]]} {
+    lappend unbuffered [$bterm getName]
+  }
+}
+if {[llength $unbuffered]} {
+  utl::error FLW 70 "ports without a buffer: $unbuffered"
+}
+detailed_placement
+
 # repair
 # slew, capacitance and fanout first, then setup at SS and FF together, with the wires estimated
-# from the placement.
+# from the placement. the margins cover the change to extracted wires.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

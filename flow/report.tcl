@@ -8,7 +8,8 @@ set mode $::env(MODE)
 source flow/libraries.tcl
 read_db $build/$stage.odb
 source $platform/setRC.tcl
-if {$stage eq "cts"} {
+# every stage from the tree on is timed with propagated clocks
+if {$stage ne "place"} {
   set_wire_rc -clock -layer M5
   set ::clock_tree_built 1
 }

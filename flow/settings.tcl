@@ -16,6 +16,9 @@ set macro_halo 2.0
 set macro_edge_clearance 14.0
 set history_x 30.0
 set macro_channel 20.0
+# stacked history banks stand apart by less than two halos, so that no row lies between them and the
+# router has room for the nets of the pins next to the lower bank's top edge
+set macro_stack_gap 2.16
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
@@ -24,9 +27,23 @@ set core_chains 15
 set scan_cell SDFHx1_ASAP7_75t_L
 set scan_output_cell AND2x2_ASAP7_75t_L
 
+# ports
+set port_buffer BUFx4_ASAP7_75t_L
+set clock_port_buffer BUFx4_ASAP7_75t_SL
+set clock_ports {clk_a clk_b hclk scan_clk}
+
 # placement
 set place_density 0.62
-set setup_margin 0
+# repair margins, in ps. sign-off read setup up to 20 ps worse than the flow's extracted report (run 8),
+# so setup is repaired to 20 ps. hold keeps a 5 ps margin: the scan chains' 10,900 short paths each
+# take a buffer at a larger one (11,185 hold buffers at 20 ps, run 9); the sram inputs and scan_in,
+# where sign-off read hold worse, get their margins in the flow's SDC.
+set setup_margin 20
+set hold_margin 5
+# slew and capacitance margins of repair_design, in percent of the limits: run 8 had 23 pins over the
+# 320 ps slew limit at sign-off, most of them on the one tie net and on rst_n without a port buffer
+set slew_margin 20
+set cap_margin 20
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}

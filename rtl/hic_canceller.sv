@@ -236,13 +236,22 @@ module hic_canceller #(
   assign lms_mu = mu_cancel;
   assign lms_tag = 5'(tap);
 
-  // host read
+  // host read: the decoded index is a register, so the word is selected one cycle after the index is set.
+  // the index is held through the access, and the register file takes the word one cycle after the access
+  // starts.
+  logic [MACS-1:0] read_select;
   logic [47:0] read_word;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < MACS; k++) begin
+      read_select[k] <= coef_read_index == INDEX_WIDTH'(k);
+    end
+  end
 
   always_comb begin
     read_word = '0;
     for (int k = 0; k < MACS; k++) begin
-      read_word = read_word | (coef_read_index == INDEX_WIDTH'(k) ? bank[k] : '0);
+      read_word = read_word | (read_select[k] ? bank[k] : '0);
     end
   end
 

@@ -22,7 +22,7 @@ module hic_mult (
   logic [33:0] carry_third;
   logic [33:0] sum_fourth;
   logic [33:0] carry_fourth;
-  logic [33:0] sum_stage;
+  logic [32:0] sum_stage;
   logic [33:0] carry_stage;
 
   // operands
@@ -75,14 +75,16 @@ module hic_mult (
   end
 
   // two rows
+  // the top bit of the sum row is 1 for every pair of operands (the ones at the top of the rows), so it is
+  // not registered and enters the final sum as a constant.
   always_ff @(posedge clk) begin
-    sum_stage <= sum_fourth;
+    sum_stage <= sum_fourth[32:0];
     carry_stage <= carry_fourth;
   end
 
   // sum
   always_ff @(posedge clk) begin
-    product <= signed'(sum_stage + carry_stage);
+    product <= signed'({1'b1, sum_stage} + carry_stage);
   end
 
 endmodule

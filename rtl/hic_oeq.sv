@@ -259,7 +259,27 @@ module hic_oeq (
     assign coefficient_q[k] = value_q;
   end
 
-  assign coef_read_data = coef_read_part ? coefficient_q[coef_read_index] : coefficient_i[coef_read_index];
+  // host read: the decoded index is a register, as in the canceller
+  logic [7:0] read_select;
+  logic [23:0] read_i;
+  logic [23:0] read_q;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      read_select[k] <= coef_read_index == 3'(k);
+    end
+  end
+
+  always_comb begin
+    read_i = '0;
+    read_q = '0;
+    for (int k = 0; k < 8; k++) begin
+      read_i = read_i | (read_select[k] ? coefficient_i[k] : '0);
+      read_q = read_q | (read_select[k] ? coefficient_q[k] : '0);
+    end
+  end
+
+  assign coef_read_data = coef_read_part ? read_q : read_i;
 
   // products hr*xr, hi*xi, hr*xi, hi*xr in cycles 0 to 3
   logic use_imag_data;

@@ -95,7 +95,20 @@ module hic_regs #(
   assign capture_write_data = write_data;
 
   // response
-  assign done = access & ~capture_space | capture_done;
+  // a register or coefficient access ends one cycle after it starts, so that the read path starts at
+  // registers: the coefficient files decode the held address into a register, and the register word is
+  // taken one cycle after the address is set.
+  logic access_done;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      access_done <= 1'b0;
+    end else begin
+      access_done <= access & ~capture_space;
+    end
+  end
+
+  assign done = access_done | capture_done;
   assign error = capture_error;
 
   // control registers
@@ -222,26 +235,31 @@ module hic_regs #(
   end
 
   // read data
+  logic [31:0] register_word;
   logic [31:0] register_data;
   logic [23:0] coefficient;
 
+  always_ff @(posedge clk) begin
+    register_data <= register_word;
+  end
+
   always_comb begin
     case (address[3:0])
-      4'h0: register_data = 32'h48494301;
-      4'h1: register_data = {30'd0, cal_term, adapt};
-      4'h2: register_data = {22'd0, train_busy, cal_busy, 4'd0, train_done, cal_done, clamp, underrun};
-      4'h3: register_data = {19'd0, mu_eq, 3'd0, mu_cancel};
-      4'h4: register_data = {10'd0, delay_fraction, 5'd0, delay_d};
-      4'h5: register_data = {14'd0, gain_i};
-      4'h6: register_data = {14'd0, gain_q};
-      4'h7: register_data = nco2_freq;
-      4'h8: register_data = nco3_freq;
-      4'h9: register_data = {18'd0, cal_step, cal_rounds};
-      4'ha: register_data = {22'd0, written_length};
-      4'hb: register_data = 32'(TAPS);
-      4'hc: register_data = rx_count;
-      4'hd: register_data = obs_count;
-      default: register_data = '0;
+      4'h0: register_word = 32'h48494301;
+      4'h1: register_word = {30'd0, cal_term, adapt};
+      4'h2: register_word = {22'd0, train_busy, cal_busy, 4'd0, train_done, cal_done, clamp, underrun};
+      4'h3: register_word = {19'd0, mu_eq, 3'd0, mu_cancel};
+      4'h4: register_word = {10'd0, delay_fraction, 5'd0, delay_d};
+      4'h5: register_word = {14'd0, gain_i};
+      4'h6: register_word = {14'd0, gain_q};
+      4'h7: register_word = nco2_freq;
+      4'h8: register_word = nco3_freq;
+      4'h9: register_word = {18'd0, cal_step, cal_rounds};
+      4'ha: register_word = {22'd0, written_length};
+      4'hb: register_word = 32'(TAPS);
+      4'hc: register_word = rx_count;
+      4'hd: register_word = obs_count;
+      default: register_word = '0;
     endcase
   end
 

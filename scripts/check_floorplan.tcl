@@ -47,16 +47,27 @@ set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height
 expect {$aspect <= 1.4} [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
 set used 0.0
 set macros {}
+set cells 0
+set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # fillers are left out, so that the routed database reads as the placed one does
+  if {[string match FILLER* [$master getName]]} continue
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
+  } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
   }
 }
 set utilization [expr {100 * $used / ($core_width * $core_height)}]
 expect {abs($utilization - 54) <= 3} \
   [format "utilization %.1f%% (cells, taps and macros over the core)" $utilization]
+set slvt_share [expr {100.0 * $slvt / max($cells, 1)}]
+expect {$cells > 0 && $slvt_share <= 32} [format "SLVT %d of %d cells, %.1f%%" $slvt $cells $slvt_share]
 
 # macros
 set orientations {u_bank0 MY u_bank1 MY u_bank2 R0 u_bank3 R0 u_capture0 MY u_capture1 R0}
@@ -98,8 +109,10 @@ for {set i 0} {$i < [llength $names]} {incr i} {
     set gap_y [expr {max($by0 - $ay1, $ay0 - $by1, 0)}]
     set gap [expr {max($gap_x, $gap_y)}]
     set abutted [expr {($gap_x == 0 && $gap_y == 0)}]
+    # a stacked pair may stand apart by less than two halos, where no row lies between them
+    set stacked [expr {$gap_x == 0 && $gap_y > 0 && $gap_y < 2 * $macro_halo}]
     if {$gap < 40} {
-      expect {$abutted || $gap >= 14} \
+      expect {$abutted || $stacked || $gap >= 14} \
         [format "channel %.2f um between %s and %s" $gap [lindex $names $i] [lindex $names $j]]
     }
   }
@@ -234,6 +247,21 @@ proc source_net {net} {
     set net [[$driver findITerm A] getNet]
   }
 }
+# the ports that a net reaches directly or through the buffers that repair puts ahead of an output
+proc ports_behind_buffers {net} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    lappend found [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend found {*}[ports_behind_buffers [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
 set chained {}
 set lengths {}
 set scan_enable [$block findNet scan_en]
@@ -290,8 +318,7 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
       set output_net [[$gate findITerm Y] getNet]
       set other_input [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]
       set enable_net [source_net [[$gate findITerm $other_input] getNet]]
-      if {$enable_net eq $scan_mode && [llength [$output_net getBTerms]]
-          && [[lindex [$output_net getBTerms] 0] getName] eq "scan_out\[$chain\]"} {
+      if {$enable_net eq $scan_mode && "scan_out\[$chain\]" in [ports_behind_buffers $output_net]} {
         set gate_ok 1
       }
     }
@@ -317,6 +344,34 @@ foreach inst [$block getInsts] {
   }
 }
 expect {$unchained == 0} "$unchained scan flops outside the chains"
+
+# routing layers of a routed database, read from its DEF: signal wires on M1 to the top routing layer
+if {[info exists ::env(CHECK_DEF)]} {
+  set allowed {}
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    lappend allowed $layer
+    if {$layer eq $top_routing_layer} break
+  }
+  set counts {}
+  set in_nets 0
+  set channel [open $::env(CHECK_DEF)]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+      set in_nets 0
+    } elseif {$in_nets} {
+      foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} $line] {
+        dict incr counts $layer
+      }
+    }
+  }
+  close $channel
+  expect {[dict size $counts] > 0} "routed segments in the DEF's nets: $counts"
+  dict for {layer count} $counts {
+    expect {$layer in $allowed} "$count signal segments on $layer (allowed up to $top_routing_layer)"
+  }
+}
 
 if {[llength $misses]} {
   puts "[llength $misses] checks missed on $database"

@@ -27,14 +27,14 @@ if {[info exists ::env(CLOCK_MODE)]} {
   set inputs [get_ports {obs_t* rxi_t* rxo_tready}]
   set outputs [get_ports {obs_tready rxi_tready rxo_tdata* rxo_tvalid}]
   foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to $outputs -startpoints_only]] {
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    dict set port_registers [get_full_name [$pin instance]] 1
   }
 
   # latency of the rising clock edge at each clock pin
   set channel [open $report_dir/$mode.txt w]
   foreach pin [all_registers -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
+    set cell [$pin instance]
+    set master [[$cell cell] name]
     if {[string match ICG* $master]} continue
     set latency ""
     set latency_clock ""

@@ -26,7 +26,7 @@ OPENROAD := openroad -no_init -exit
 TIME := /usr/bin/time -f "%e s, %M kB"
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/checks.tcl
 
-.PHONY: synth floorplan pdn place cts shift-hold grt route finish views clock-report signoff check-floorplan check-routed clean FORCE
+.PHONY: synth floorplan pdn place cts shift-hold grt eco route finish views picture clock-report signoff check-floorplan check-routed clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -35,6 +35,7 @@ place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.reports
 cts: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/cts.reports
 shift-hold: $(BUILD_DIR)/shift_hold.odb
 grt: $(BUILD_DIR)/grt.odb
+eco: $(BUILD_DIR)/eco.odb
 route: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.reports
 finish: $(BUILD_DIR)/final.gds
 views: $(BUILD_DIR)/views.done
@@ -103,10 +104,19 @@ $(BUILD_DIR)/route.hash: $(BUILD_DIR)/grt.hash FORCE
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.hash $(BUILD_DIR)/grt.odb
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 
-$(BUILD_DIR)/final.hash: $(BUILD_DIR)/route.hash FORCE
+# timing eco on the routed database: hold in shift, then setup and hold in the flow's constraints, with
+# one incremental route
+$(BUILD_DIR)/eco.hash: $(BUILD_DIR)/route.hash FORCE
+	$(call stamp,eco,$< $(SDC) constraints/hic_scan_shift.sdc flow/eco_shift.tcl flow/eco.tcl $(FLOW_COMMON))
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash $(BUILD_DIR)/route.odb
+	$(call run,eco_shift,$(OPENROAD) flow/eco_shift.tcl)
+	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+
+$(BUILD_DIR)/final.hash: $(BUILD_DIR)/eco.hash FORCE
 	$(call stamp,final,$< flow/final.tcl $(FLOW_COMMON))
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.hash $(BUILD_DIR)/route.odb
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.hash $(BUILD_DIR)/eco.odb
 	$(call run,final,$(OPENROAD) flow/final.tcl)
 
 $(BUILD_DIR)/gds.hash: $(BUILD_DIR)/final.hash FORCE
@@ -131,6 +141,11 @@ $(BUILD_DIR)/views.done: $(BUILD_DIR)/views.hash $(BUILD_DIR)/final.odb $(BUILD_
 	done; done
 	@cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/hic.gds
 	@ls $(BUILD_DIR)/views > $@
+
+# the picture of the routed layout in the README: cells coloured by unit, macros outlined
+picture: $(BUILD_DIR)/final.odb
+	DATABASE=$(BUILD_DIR)/final.odb BOXES=$(BUILD_DIR)/boxes.txt $(OPENROAD) scripts/layout_picture.tcl
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD_DIR)/boxes.txt doc/images/hic_layout.png
 
 clock-report: $(BUILD_DIR)/final.odb
 	$(OPENROAD) scripts/clock_report.tcl

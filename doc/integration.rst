@@ -76,3 +76,25 @@ written while the streams are held, since a write during traffic takes effect
 from a sample that is not specified. The training reference in capture memory
 1 is overwritten by each calibration, so software reloads it before the next
 training run.
+
+Hand-off views
+--------------
+
+``make views`` writes them into ``build/hic/views/`` from the routed database:
+
+* ``hic.gds`` and ``hic.lef`` (an abstract with the occupied layers blocked,
+  pins on M4 to M7 at the edges named in the floorplan of the specification);
+* ``hic.v`` and ``hic_pg.v``, the netlist without and with supply pins;
+* ``hic.spef``, the OpenRCX parasitics of the routed database (one extraction
+  corner);
+* ``hic_MODE.sdc`` for func_A, func_B and scan_shift;
+* ``hic_MODE_CORNER.lib`` for each mode at SS, TT and FF, each written in a
+  session with that corner's libraries alone, and from the constraints
+  without the driving cell, which would otherwise count in every arc from an
+  input.
+
+The SDC files measure port delays against the mean clock arrival with the
+procedure ``at_mean_arrival``, which they source from the sign-off
+installation (``/opt/signoff/sdc.tcl``); a chip team without it replaces that
+reference by a register clock pin of its choice. The SRAM has one typical
+timing view, so every figure through it is an estimate.

@@ -473,4 +473,6 @@ the select gate, the clock buffers are SLVT, and clock wires are estimated on M5
 The macro clock pins are disconnected before the tree is built and each hung on
 a leaf of its own afterwards, since one macro clock pin loads as much as about
 25 flops. The budget is 40 ps from the port to the root and 290 ps from the root
-to the farthest sink.
+to the farthest sink. Each clock port meets one SLVT ``BUFx4`` ahead of the
+select and the clock mux's falling-edge flops, as every other port meets one
+buffer, so that the neighbors drive one known load.

@@ -330,3 +330,29 @@ Two mutants of that draw survive:
   after ``clk_sel`` changes instead of 23, a time that the specification does
   not fix. The fault shows only on the internal core clock, as a phase shorter
   than 400 ps, which this bench cannot observe.
+
+Checks of the layout outside the sign-off command
+-------------------------------------------------
+
+``make signoff`` runs these after ``signoff run``; each exits non-zero on a
+miss, and each was seen to fail on a bad input.
+
+* ``make clock-report`` (``scripts/clock_report.tcl``): on the routed database
+  with its OpenRCX parasitics, one session per functional mode at SS, the late
+  latency from the clock port to every register and SRAM clock pin (limit
+  350 ps), the skew over the rising-edge pins behind the core clock select
+  (limit 80 ps), and the difference between func_A and func_B at each of the
+  167 stream port registers (limit 25 ps). Seen to fail with limits of 300, 50
+  and 2 ps on run 8.
+* ``make check-routed`` (``scripts/check_floorplan.tcl`` on the routed
+  database): outline and aspect, utilization without fillers, SLVT share
+  (limit 32% of cells), macro places, halos, pin sides, scan chains, and from
+  the DEF the layer of every routed signal segment (M1 to M7). Seen to fail on
+  run 8's DEF with one segment moved to M8.
+* ``make sim-scan-shift``: a shift through all 16 chains of the placed
+  netlist, with the length and inversion of each.
+* ``make sim-four-state``: Icarus from an unknown start; no control output is
+  unknown after each reset.
+* ``make sim-clock-switch``: A to B to A under traffic with the kit's model of
+  the clock select; the shortest phase of the core clock against 400 ps, and
+  the output bit-exact after each switch.

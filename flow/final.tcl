@@ -4,7 +4,7 @@ set_thread_count $::env(THREADS)
 set build $::env(BUILD_DIR)
 
 source flow/libraries.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 source $platform/setRC.tcl
 
 # fill

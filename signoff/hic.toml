@@ -2,10 +2,14 @@ include = "signoff/hic.limits.toml"
 design = "design.json"
 patience = 8
 
+[vars]
+# the flow's build folder; -D layout=FOLDER judges a saved copy of a run
+layout = "build/hic"
+
 [files]
-synth = "build/hic/synth.v"
-odb = "build/hic/final.odb"
-gds = "build/hic/final.gds"
+synth = "$layout/synth.v"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func_A"

@@ -1,0 +1,57 @@
+source flow/settings.tcl
+source flow/checks.tcl
+set_thread_count $::env(THREADS)
+set build $::env(BUILD_DIR)
+
+# hold in shift on the routed database
+# the eco's own session reads the flow's constraints, which time the scan ports apart from the shift
+# mode's; run 10 had one scan_in path 3 ps short of hold in shift at sign-off. this session repairs
+# hold in shift against the extracted wires and places the new cells among locked ones.
+source flow/libraries.tcl
+read_db $build/route.odb
+set_dont_use $dont_use_cells
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_constraints constraints/hic_scan_shift.sdc
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
+check_constraints
+set block [ord::get_db_block]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_shift.spef
+read_spef -corner SS $build/eco_shift.spef
+read_spef -corner FF $build/eco_shift.spef
+report_worst_slack -min
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -hold -hold_margin 5
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+utl::info FLW 94 "eco in shift: [llength $changed] new or resized cells"
+
+if {[llength $changed]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+}
+write_db $build/eco_shift.odb

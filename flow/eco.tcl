@@ -104,9 +104,20 @@ if {[llength $changed]} {
 }
 
 # routing
-# a repair inside an incremental global route stopped with RSZ-0074 on this database, and a global route
-# in the session removed the detailed wires, so the repaired database is routed again from a new global
-# route, with the settings of the routing stages
+# on this database a repair inside an incremental global route stopped with RSZ-0074, and the detailed
+# router, given the old wires with new guides, reported over a million violations in its first pass
+# (run 10). the repaired database is therefore routed again from scratch, with the settings of the
+# routing stages: every signal wire is removed first.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
+  }
+}
+utl::info FLW 96 "eco: wires of $removed nets removed"
 global_route -congestion_iterations 50 -congestion_report_file $build/eco_congestion.rpt -verbose
 detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 20 -verbose 1
 set violations 0

@@ -416,7 +416,10 @@ chain ``i`` ANDed with ``scan_mode``. Reset synchronizers, the clock-mux enable
 flops and the crossing synchronizers are not scanned. The reset synchronizers'
 outputs are forced inactive while ``scan_mode`` is 1. Clock gates are
 ``ICGx1`` cells with their test pin on ``scan_en``. Each gate's enable is ORed
-with the core reset, so gated registers are reset too.
+with the core reset, so gated registers are reset too. The RTL wrapper names
+the RVT cell; the ECO stage of the flow swaps each gate to its SLVT twin, of
+the same footprint, since the gated branches carry the longest insertion
+delay.
 
 Floorplan
 ---------
@@ -473,6 +476,7 @@ the select gate, the clock buffers are SLVT, and clock wires are estimated on M5
 The macro clock pins are disconnected before the tree is built and each hung on
 a leaf of its own afterwards, since one macro clock pin loads as much as about
 25 flops. The budget is 40 ps from the port to the root and 290 ps from the root
-to the farthest sink. Each clock port meets one SLVT ``BUFx4`` ahead of the
-select and the clock mux's falling-edge flops, as every other port meets one
+to the farthest sink. Each clock port meets one SLVT buffer (``BUFx4`` at
+placement, ``BUFx8`` after the ECO stage) ahead of the select and the clock
+mux's falling-edge flops, as every other port meets one
 buffer, so that the neighbors drive one known load.

@@ -309,7 +309,7 @@ Coverage and mutants
 
 The sign-off's coverage and mutant checks use the eleven runs above on the
 RTL. With the default draw (``signoff run signoff/hic.toml --only
-bench,coverage,mutants``) they reach all 1,489 lines and 694 branches and catch
+bench,coverage,mutants``) they reach all 1,508 lines and 696 branches and catch
 28 of the 30 mutants drawn over all modules and all 20 drawn in control logic.
 The interpolator phases and rounding limits in ``fullscale``, the threshold and
 saturation rounds in ``calibration``, the AHB write ended by ``hresetn`` during

@@ -100,3 +100,43 @@ record below the table.
      - 0
      - 2
      - 440,263 fillers added
+   * - 8 :doc:`signoff_first`
+     - 7fb6c92 (layout of 5c7b5e1)
+     - first whole sign-off, on run 8
+     - −27.1 (sign-off)
+     - −316.4 (sign-off, 40 endpoints)
+     - +116.9
+     - −6.4 (A), −6.2 (B), −11.2 (shift), sign-off
+     - 0
+     - 2
+     - 86,728 cells, SLVT 2.8%
+   * - 9 :doc:`hold_margin`
+     - working tree after 7fb6c92
+     - global route, stopped
+     - +20.7 (global route)
+     - 0
+     - not reported
+     - +20.0 (global route)
+     - 0
+     - n/a
+     - 95,153 cells (11,185 hold buffers)
+   * - 10 :doc:`route_eco`
+     - e0f62e3
+     - detailed route, GDS, whole sign-off
+     - −15.2 (sign-off)
+     - −28.4
+     - +121.2 (flow, extracted)
+     - −3.1 (shift, sign-off)
+     - 0
+     - 0
+     - 87,689 cells
+   * - 10, ECO :doc:`route_eco`
+     - e0f62e3, ECO ed86af0
+     - ECO, second route, GDS, whole sign-off
+     - −1.3 (sign-off)
+     - −2.9
+     - +135.7 (sign-off)
+     - −15.5 (all modes, sign-off)
+     - 0
+     - 0
+     - 88,099 cells, SLVT 3.0%, 56.2%

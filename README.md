@@ -2,43 +2,51 @@
 
 `hic` removes the second or third harmonic of the LTE uplink from the NR downlink samples of a dual-connectivity handset transceiver. The feedback receiver's capture of the PA output is equalized by an adaptive 8-tap FIR, stored in a 2,048-sample history, aligned to the RX stream by a coarse delay, a 4-tap fractional-delay interpolator and a complex gain, raised to its square and cube, shifted to the receive carrier by two table NCOs and filtered by an adaptive canceller with 6 taps per term. The estimate is subtracted from each RX sample. One LMS engine adapts both FIRs, and a calibration loop retunes the alignment from two capture memories.
 
-The block is implemented flat in ASAP7 at 1,228.8 MHz (mode A), with mode B (983.04 MHz) and scan shift on the same layout. It holds about 80,000 cells and six `fakeram_256x64` macros. It is not signed off yet: the design has been taken through placement and a trial clock tree, and routing, GDS and the full sign-off are the next work.
+The block is implemented flat in ASAP7 at 1,228.8 MHz (mode A), with mode B (983.04 MHz) and scan shift on the same layout. It holds about 80,000 synthesized cells and six `fakeram_256x64` macros. It is not signed off: the whole sign-off of the routed design (run 10) ends SIGNOFF FAIL only on a stale pending row, which is now removed, and otherwise on the listed misses: func_A setup −1.3 ps, hold −15.5 ps on one scan link, the scan_in input delay that the locked limits leave out, and 81.3 ps of core clock skew against the project's 80 ps.
 
-![Placement of hic](doc/images/hic_place.png)
+![Routed layout of hic](doc/images/hic_layout.png)
 
-Placement of run 5 (commit 8c1f7b6): flops coloured by unit (equalizer blue, history cyan, interpolator green, basis olive, canceller red, LMS engine orange, calibration purple, registers and bridge brown, sequencer pink), other cells grey, macros outlined. The history macros are on the west side and the capture memories in the south-east corner. The picture is drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py`.
+Routed database of run 10 (commit e0f62e3 and the ECO of ed86af0): flops coloured by unit (equalizer blue, history cyan, interpolator green, basis olive, canceller red, LMS engine orange, calibration purple, registers and bridge brown, sequencer pink), other cells grey, macros outlined; fillers and taps are not drawn. The history macros are on the west side and the capture memories in the south-east corner. Drawn by `make picture` (`scripts/layout_picture.tcl` and `scripts/layout_picture.py`).
 
 ## Targets and results
 
-Figures name the run that made them. Timing is at SS (0.63 V, 100 C) with 5% OCV and the clock's uncertainty, hold at FF. Placement timing uses ideal clocks.
+Figures name the run that made them. Timing is at SS (0.63 V, 100 C) with 5% OCV and the clock's uncertainty, hold at FF, as `signoff run` reads them on the routed database. Paths through the SRAMs rest on their typical-only abstract model and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, mode A | 1,228.8 MHz (813.8 ps) | placed WNS −0.2 ps, TNS −0.2 ps | run 6, `build/hic/place_func_A.rpt` |
-| Clock, mode B | 983.04 MHz (1,017.3 ps) | placed WNS +112.8 ps | run 6 |
-| Scan shift | 100 MHz | placed WNS +665.6 ps | run 6 |
+| Clock, mode A | 1,228.8 MHz (813.8 ps) | setup WNS −1.3 ps, TNS −2.9 ps at SS (4 endpoints) | run 10, `signoff run`, slack |
+| Clock, mode B | 983.04 MHz (1,017.3 ps) | setup WNS +135.7 ps at SS | run 10, `signoff run` |
+| Scan shift | 100 MHz | setup WNS +277.9 ps at SS | run 10, `signoff run` |
+| Hold, every mode | slack ≥ 0 at SS, TT, FF | −15.5 ps at FF on one scan link (6 endpoints), −4.7 ps at SS | run 10, `signoff run` |
 | Throughput, mode A | 5 cycles a sample | 5.00 | bench `workload` |
 | Throughput, mode B | 8 cycles a sample | 8.00 | bench `mode_b` |
 | RX in to RX out latency | 5 cycles | 4 | bench `workload` |
 | Coefficient step in use | 7 cycles after the residual | 4 (s+3 to s+7, by construction; bit-exact at slot spacings 5 to 8) | bench `backpressure` |
-| Clock insertion delay | 350 ps | 343.7 ps func_A, 341.1 ps func_B (trial tree, before repair) | run 6 |
-| Skew within the core clock | 80 ps | 71.3 ps (trial tree) | run 6 |
-| Mode difference at port registers | 25 ps | 2.7 ps (trial tree) | run 6 |
-| Shortest phase of the muxed clock, A to B to A | 400 ps | 406 ps (zero-delay cell models, so only the ideal half period of CLK_A) | `make sim-clock-switch`, commit dabb739 |
-| SLVT share | 32% of cells | 0.1% (42 of 80,150) after placement | run 6 |
-| Outline | aspect ≤ 1.4, 54% utilization | 192.46 x 160.38 um core, aspect 1.20, 53.5% placed | run 6 |
-| Static IR drop | 3% per rail | not measured yet | |
-| Setup and hold in all modes, routed | slack ≥ 0 | func_A −6.9 ps setup, func_B +116.9 ps, scan_shift hold −6.0 ps (flow's extracted report, not sign-off) | run 8 |
-| Cells | planned 50,000 | 79,531 at 6 taps (the plan is corrected) | run 3 |
+| Clock insertion delay | 350 ps | 343.3 ps func_A, 341.5 ps func_B (routed, extracted) | run 10, `make clock-report` |
+| Skew within the core clock | 80 ps | 81.3 ps (miss, listed) | run 10, `make clock-report` |
+| Mode difference at port registers | 25 ps | 1.8 ps | run 10, `make clock-report` |
+| Shortest phase of the muxed clock, A to B to A | 400 ps | 406 ps (zero-delay cell models, so only the ideal half period of CLK_A) | `make sim-clock-switch` |
+| SLVT share | 32% of cells | 3.0% (2,632 of 88,099) | run 10, `make check-routed` |
+| Outline | aspect ≤ 1.4, 54% utilization | core 192.402 x 160.38 um, aspect 1.20; 53.5% placed, 56.2% routed (without fillers) | run 10 |
+| Routing | no violation, signals on M1 to M7 | 0 router violations; sign-off routing and DRC pass (68 of 340 windows) | run 10 |
+| Static IR drop | 3% per rail | VDD 1.38%, VSS 2.06% (estimate: 4 mW per SRAM, abstract model) | run 10, `signoff run`, ir |
+| Power, mode A workload | | 99.7 mW at TT (estimate for the SRAMs) | run 10, `signoff run`, power |
+| Cells | planned 50,000 | 79,393 synthesized at 6 taps (the plan is corrected), 88,099 routed | run 10 |
 | Cancellation depth (model) | | 30.9 dB square, 25.9 dB cube | `python3 model/depth.py` |
 
-The synthesis and placement figures come from the commits named in `runs/index.rst`; the bench figures from `signoff run signoff/hic.toml --only bench` on commit 521464d.
+Run 10 is the flow of commit e0f62e3 with the ECO of commit ed86af0 (`runs/route_eco.rst`); its sign-off is `signoff run signoff/hic.toml -j 8 --record` (figures in `runs/signoff.csv`). Bench figures come from the same run.
 
 ## Status
 
-Closed: the specification and interface, the review table, the bit-exact model and its cases, the RTL at full size, the bench (11 runs, all passing, lines and branches 100% covered, 28 of 30 mutants caught), the constraints for the three modes, and the flow through placement and a trial clock tree, held to the floorplan and scan targets by `scripts/check_floorplan.tcl`.
+Closed: the specification and interface, the review table, the bit-exact model and its cases, the RTL at full size (frozen), the bench (11 runs, all passing, lines and branches 100% covered, 28 of 30 mutants caught), the constraints for the three modes, and the flow from synthesis to the GDS and the hand-off views, with a timing ECO on the routed database. In the whole sign-off of run 10, 25 checks pass, among them rtl, equiv, gatesim, lvs, drc, electrical, clocks, crossings, power and ir.
 
-In progress: the first routed database and GDS exist (run 8), with func_A setup −6.9 ps and scan_shift hold −6.0 ps after extraction and 2 routing markers beside the history SRAMs. A whole sign-off run was started on it and had not finished; of its checks, structure and crossings failed on missing entries, which are now listed, and slack and routing are in `signoff/pending`. The routed clock report, the hand-off views and RTL freeze are open. The locked limits give `scan_in` an input delay only in scan shift, which `signoff/pending` lists.
+Open, each listed in `signoff/pending`:
+
+- slack: func_A setup −1.3 ps at SS and hold −15.5 ps at FF on one scan link. The ECO repaired against the wires that it then removed and routed again, which moved these paths; a second ECO round with an incremental route is the next work.
+- sdc: the specification gives the scan ports 4 ns in every mode, but the locked limits give `scan_in` an input delay only in scan shift.
+- clock skew (the project's clock report): 81.3 ps against 80 ps, between one history SRAM clock pin and the equalizer's coefficient registers behind their clock gates.
+
+RTL is frozen since commit e0f62e3: a later RTL change needs a reason from a report, a review or a failing test. The outline is fixed at a core of 192.402 x 160.38 um (die 196.722 x 164.70 um, aspect 1.20), from 54% utilization of the synthesized logic, the macros and the repair allowance.
 
 ## Use
 
@@ -46,11 +54,16 @@ Required tools: the `signoff` command (the project's sign-off), Yosys with `read
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the model's self-test, regenerates the cases and tables and checks them against the committed ones, runs `signoff run signoff/hic.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check, `signoff run signoff/hic.toml --early build/hic/place.odb` and the three simulations below, and ends with a line `N passed, N failed`.
 
+`make signoff` rebuilds every stage from the checkout to the GDS and the hand-off views, runs `signoff run signoff/hic.toml` whole, and then the project's own checks (`clock-report`, `check-routed`, `sim-scan-shift`, `sim-four-state`, `sim-clock-switch`); it fails when any of them fails. On this machine at 8 threads, run 10 took about 76 minutes from synthesis to the routed database (56 of them in detailed route), 62 minutes for the ECO with its second route (33 GB peak), and 30 minutes for the sign-off run; the whole target was not run in one piece.
+
 | Target | What it does |
 |---|---|
 | `make vectors` | writes `tests/cases/` and the two ROM tables in `rtl/` from the model |
-| `make synth floorplan pdn place cts` | the flow's stages, each from the previous checkpoint in `build/hic/`, rerun when the content of its inputs changes |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make synth floorplan pdn place cts shift-hold grt route eco finish` | the flow's stages, each from the previous checkpoint in `build/hic/`, rerun when the content of its inputs changes; `route` ends with the fill and the SPEF, `finish` streams the GDS |
+| `make views` | LEF, netlists, SPEF, SDC per mode and a Liberty view per mode and corner, in `build/hic/views/` |
+| `make picture` | the layout picture above, from the routed database |
+| `make check-floorplan`, `make check-routed` | hold the placed and the routed design to the floorplan, scan, SLVT and routing-layer targets |
+| `make clock-report` | insertion delay, skew and mode difference of the core clock on the routed database |
 | `make bench` | the sign-off's function checks on the RTL |
 | `make early` | the sign-off's early checks on the placed database |
 | `make sim-clock-switch` | A to B to A under traffic with the kit's model of the select gate; checks every phase of the core clock against 400 ps and the output bit-exactly |
@@ -69,7 +82,7 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It run
 | `model/` | the reference model, stimulus and case generator |
 | `tests/cases/` | generated bench cases (written by `model/gen_cases.py`; do not edit) |
 | `constraints/` | SDC for func_A, func_B, scan_shift, and the flow's merged SDC |
-| `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | floorplan check, layout picture, CI steps |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, the ECO stage and the hand-off views |
+| `scripts/` | floorplan and clock checks, layout picture, CI steps |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `runs/` | the run table and the records of the runs that decided something |
+| `runs/` | the run table, the records of the runs that decided something, and `signoff.csv`, the figures that sign-off holds later runs to |

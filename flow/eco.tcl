@@ -6,8 +6,9 @@ set start [clock seconds]
 
 # timing eco on the routed database
 # the routed wires are extracted, and setup and hold are repaired against them at SS and FF. only new and
-# resized cells move: every other cell is locked through the legalization. only the nets whose pins
-# changed or moved, here or in the shift session before, are routed again; every other wire stays.
+# resized cells move: every other cell is locked through the legalization. the incremental global route
+# gives guides to the nets whose pins changed or moved, here or in the shift session before, and the
+# detailed route then follows every net's guides.
 source flow/libraries.tcl
 read_db $build/eco_shift.odb
 set_dont_use $dont_use_cells
@@ -129,86 +130,30 @@ if {[llength $changed]} {
 # as in the shift session, an edge over capacity is left to the detailed router
 global_route -end_incremental -allow_congestion -congestion_report_file $build/eco_congestion.rpt -verbose
 
-# detailed route of the nets without wires
-# the router assigns tracks to every net that has guides, routed or not, and the routed database still
-# holds the guides of the routing stage: on the old wires that gave over a million violations in the
-# first pass (run 10). a net that keeps its wire therefore loses its guides, and the router takes it as
-# routed and leaves it in its first passes.
-# the scan-enable nets are routed again as well: the router stopped twice on one of their pins in a
-# test of this stage on run 10's database (DRT-1231), though no cell near it had changed.
-set kept_guides {}
+# detailed route
+# every signal net loses its wire and is routed again along its guides: the kept nets along those of the
+# routing stage, the changed ones along the incremental route's. routing only the changed nets did not
+# converge on this block. run 11, with the scan-enable nets routed again too, stood at 362 markers
+# (metal spacing on M1 and M2) from the 9th pass to the 17th, and a second trial, with the 3,464 routed
+# nets beside the 481 changed cells routed again as well, kept 118 spacing markers on M1 after two
+# passes and stopped twice on pins of untouched nets without access points (DRT-1231), the second time
+# half an hour in. the guides hold each net's global route, so the repaired paths keep their layers
+# and corridors.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  set scan_enable 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SE"} {
-      set scan_enable 1
-      break
-    }
-  }
-  if {$scan_enable && [$net getWire] ne "NULL" && [llength [$net getGuides]]} {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  if {[$net getWire] ne "NULL"} {
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-    }
-    dict set kept_guides [$net getName] $guides
-    $net clearGuides
-  } elseif {[$net getITermCount] + [$net getBTermCount] > 1} {
+  if {[$net getITermCount] + [$net getBTermCount] > 1} {
     if {![llength [$net getGuides]]} {
-      utl::error FLW 97 "net [$net getName] has neither wires nor guides"
+      utl::error FLW 97 "net [$net getName] has no guides"
     }
     incr rerouted
   }
 }
 utl::info FLW 96 "eco: $rerouted nets to route"
-
-# the router can stop on a pin of a routed net that the eco did not touch (DRT-1231, no access point).
-# that net then loses its wire, takes back its guides and the route starts again; pin_access reads the
-# design anew, which the failed route leaves unchanged. each such stop comes late in the first pass, so
-# after a second one every net loses its wire and is routed along the guides it had.
-set attempts 0
-while 1 {
-  pin_access
-  utl::teeStringBegin
-  set failed [catch {detailed_route -no_pin_access -output_drc $build/eco_drc.rpt -droute_end_iter 20 -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
-    utl::error FLW 99 "detailed route: $message"
-  }
-  if {[incr attempts] > 1} {
-    utl::warn FLW 102 "eco: pin $pin without access point again; every net is routed along its guides"
-    dict for {name guides} $kept_guides {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      if {![llength [$net getGuides]]} {
-        foreach guide $guides {
-          odb::dbGuide_create $net {*}$guide
-        }
-      }
-    }
-    set rerouted [expr {$rerouted + [dict size $kept_guides]}]
-    detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 20 -verbose 1
-    break
-  }
-  set net [[$block findITerm $pin] getNet]
-  if {[$net getWire] eq "NULL"} {
-    utl::error FLW 100 "detailed route: pin $pin without access point on a net that is routed again"
-  }
-  odb::dbWire_destroy [$net getWire]
-  foreach guide [dict get $kept_guides [$net getName]] {
-    odb::dbGuide_create $net {*}$guide
-  }
-  dict unset kept_guides [$net getName]
-  incr rerouted
-  utl::warn FLW 101 "eco: net [$net getName] of pin $pin routed again"
-}
+detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 20 -verbose 1
 set violations 0
 set channel [open $build/eco_drc.rpt]
 foreach line [split [read $channel] "\n"] {

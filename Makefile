@@ -151,6 +151,19 @@ picture: $(BUILD_DIR)/final.odb
 clock-report: $(BUILD_DIR)/final.odb
 	$(OPENROAD) scripts/clock_report.tcl
 
+# the small hand-off views, committed under views/ and held to the rebuilt ones by sign-off ([[rebuilt]]);
+# the large ones stay in the build folder and are listed with their SHA-256
+SMALL_VIEWS := hic.lef $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),hic_$(mode)_$(corner).lib hic_$(mode)_$(corner).sdc))
+LARGE_VIEWS := hic.gds hic.spef hic.v hic_pg.v
+.PHONY: handoff-views view-checksums
+handoff-views: $(BUILD_DIR)/views.done
+	@mkdir -p views
+	@for file in $(SMALL_VIEWS); do cp $(BUILD_DIR)/views/$$file views/$$file; done
+	@echo "views/: $(SMALL_VIEWS)"
+
+view-checksums: $(BUILD_DIR)/views.done
+	@cd $(BUILD_DIR)/views && sha256sum $(LARGE_VIEWS)
+
 # the project's own checks run after sign-off, whatever its verdict, and any failure fails the target
 OWN_CHECKS := clock-report check-routed sim-scan-shift-routed sim-four-state sim-clock-switch
 signoff: route finish views

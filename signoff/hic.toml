@@ -23,6 +23,15 @@ sdc = ["constraints/hic_func_B.sdc"]
 name = "scan_shift"
 sdc = ["constraints/hic_scan_shift.sdc"]
 
+# the committed hand-off views (make handoff-views) equal the ones that make views rebuilds
+[[rebuilt]]
+committed = "views/hic.lef"
+built = "$layout/views/hic.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$layout/views/*.lib"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]

@@ -29,7 +29,10 @@ Port timing
 
 Port budgets count from the mean clock arrival at the block's registers. The
 neighbors are balanced to the block's insertion delay, which is at most 350 ps
-in both modes.
+in both modes. At SS in run 12 the core registers' insertion is 285.4 to 347.5
+ps in mode A (mean 302.7 ps) and 283.7 to 345.8 ps in mode B (mean 301.0 ps),
+and the HCLK registers' 100.1 to 104.3 ps (mean 102.0 ps). The figures per
+corner and pin group are in ``doc/insertion_delay.rst``.
 
 =================  ==============  ==============  ================================
 Interface          Mode A          Mode B          Direction
@@ -119,3 +122,14 @@ order from the routed DEF (``make pin-order``).
 Static IR drop was analysed by sign-off with the supply fed at the M9 straps,
 4 mW for each SRAM (the specification's figure, since its model is
 abstract), and the activity of the mode A workload. The result is an estimate.
+
+Open items
+----------
+
+The muxed core clock has phases shorter than the 400 ps that the
+requirements allow once the routed delays are counted. In mode A the low phase
+at the registers is 366.9 ps at SS, 380.1 ps at TT and 391.9 ps at FF in
+static timing (``make clock-duty``, run 12), and 376.2 ps at SS in the SDF
+simulation of the switch. The select gate's slower fall and the tree buffers
+cause it. Mode B keeps at least 467 ps. ``doc/release.rst`` lists the other
+open items.

@@ -7,9 +7,9 @@ shape in um from the die origin. The die is 196.722 x 164.700 um. The supply
 pins VDD and VSS are straps on M9 across the whole die and are not listed.
 
 The table is written by ``make pin-order`` (``scripts/pin_order.tcl``) from the
-routed DEF of run 10 (commit e0f62e3 with the ECO of ed86af0), and is not edited
-by hand. The script fails when a pin is not on the edge that the floorplan of
-the specification gives its group:
+routed DEF of run 12, the routed database of make signoff on commit d613b7e, and
+is not edited by hand. The script fails when a pin is not on the edge that the
+floorplan of the specification gives its group:
 
 ==========================  =====  ================================
 Pins                        Edge   Place on the edge

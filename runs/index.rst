@@ -150,3 +150,13 @@ record below the table.
      - 0
      - 0
      - 85,706 cells, SLVT 2.9%
+   * - 12 :doc:`closing`
+     - d613b7e
+     - ``make signoff`` in one piece; SIGNOFF PASS
+     - +10.2 (sign-off)
+     - 0.0
+     - +129.1 (sign-off)
+     - +3.2 (all modes, sign-off)
+     - 0
+     - 0
+     - 86,181 cells, SLVT 2.9%, 55.8%

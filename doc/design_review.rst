@@ -93,8 +93,8 @@ or flow run that covers it. Bench runs are named as in the verification plan.
      - One ``AO222x2`` select gate; SLVT clock buffers; 40 ps to the root and
        290 ps beyond.
      - trial tree at placement; insertion-delay report from the routed
-       database (``make clock-report``; run 10 after the ECO: 343.3 ps func_A,
-       341.5 ps func_B)
+       database (``make clock-report``; run 12: 347.5 ps func_A, 345.8 ps
+       func_B)
    * - 12
      - Capture memory 1 cannot hold both basis terms.
      - minor

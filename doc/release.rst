@@ -7,9 +7,11 @@ with an empty build folder. The figures below come from run 12
 ``signoff run signoff/hic.toml -j 8 --record`` on its build at commit 9bc27f9,
 which adds the committed views and changes no input of the flow.
 
-Release 1.0 is held. Sign-off passes in func_A, func_B and scan_shift, but the
-muxed core clock misses the requirement of no phase shorter than 400 ps once
-the routed delays are counted (below).
+``signoff run signoff/hic.toml -j 8 --release`` on the same build, in a clean
+checkout of commit 15384a2, ended SIGNOFF PASS with 31 checks passed (frozen,
+antenna and levels do not apply). Release 1.0 is nevertheless held: the muxed
+core clock misses the requirement of no phase shorter than 400 ps once the
+routed delays are counted (below), and sign-off does not judge that figure.
 
 Deliverables
 ------------

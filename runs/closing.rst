@@ -95,7 +95,9 @@ mode difference at 167 port registers   25 ps      1.7 ps
 ``make check-routed``: utilization 55.8%, SLVT 2,516 of 86,181 cells (2.9%),
 signals on M1 to M7. The scan shift on the routed netlist (16 chains, 10,988
 cells, 855 shift cycles), the four-state reset run and the A-B-A switch with
-zero-delay models all passed.
+zero-delay models all passed. ``make check-views-sdc`` read every stand-alone
+hand-off SDC with the views' netlist and parasitics and found each port slack
+within 0.01 ps of its mode SDC's.
 
 Not checked or left open
 ------------------------
@@ -103,7 +105,8 @@ Not checked or left open
 - The duty cycle of the muxed clock. ``make clock-duty`` on the closing
   database reads the low phase of CLK_A at 366.9 ps at the sinks at SS, 380.1
   ps at TT and 391.9 ps at FF (func_A); the select output alone is at 388.9
-  ps at SS. A stage trace of run 10's database in OpenSTA accounted for its
+  ps at SS. ``make sim-clock-switch-sdf`` fails all six runs, with the low
+  phase at the sinks at 376.2 ps at SS and 391.0 ps at FF. A stage trace of run 10's database in OpenSTA accounted for its
   40 ps: the select's default Liberty arc 15.4 ps (its arcs with the side
   inputs that mode A allows give 2.2 to 11.5 ps), the eight tree buffers 18.8
   ps, the port and root buffers 6.7 ps. Inverting the top four tree levels

@@ -2,7 +2,7 @@
 
 `hic` removes the second or third harmonic of the LTE uplink from the NR downlink samples of a dual-connectivity handset transceiver. The feedback receiver's capture of the PA output is equalized by an adaptive 8-tap FIR, stored in a 2,048-sample history, aligned to the RX stream by a coarse delay, a 4-tap fractional-delay interpolator and a complex gain, raised to its square and cube, shifted to the receive carrier by two table NCOs and filtered by an adaptive canceller with 6 taps per term. The estimate is subtracted from each RX sample. One LMS engine adapts both FIRs, and a calibration loop retunes the alignment from two capture memories.
 
-The block is implemented flat in ASAP7 at 1,228.8 MHz (mode A), with mode B (983.04 MHz) and scan shift on the same layout. It holds about 80,000 synthesized cells and six `fakeram_256x64` macros. Run 12 (`runs/closing.rst`), `make signoff` on commit d613b7e from an empty build folder, is signed off in func_A, func_B and scan_shift: `signoff run signoff/hic.toml --record` on its build gives SIGNOFF PASS (figures in `runs/signoff.csv`), and the project's clock report, routed-netlist scan shift, reset and switch runs pass. One requirement is still missed: with the routed delays the muxed core clock has phases shorter than 400 ps, so release 1.0 is held (`doc/release.rst`).
+The block is implemented flat in ASAP7 at 1,228.8 MHz (mode A), with mode B (983.04 MHz) and scan shift on the same layout. It holds about 80,000 synthesized cells and six `fakeram_256x64` macros. Run 12 (`runs/closing.rst`), `make signoff` on commit d613b7e from an empty build folder, is signed off in func_A, func_B and scan_shift: `signoff run signoff/hic.toml --record` on its build gives SIGNOFF PASS (figures in `runs/signoff.csv`), and the project's clock report, routed-netlist scan shift, reset and switch runs pass. `signoff run --release` on the same build also passes. One requirement is still missed: with the routed delays the muxed core clock has phases shorter than 400 ps, so release 1.0 is held (`doc/release.rst`).
 
 ![Routed layout of hic](doc/images/hic_layout.png)
 

@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 # the select gate would drive a long wire to the middle of the tree. a strong buffer beside it takes
 # that wire, so that the select sees a short one. the buffer drives the select's old net, which roots the
 # tree, and is fixed, since the tree builder would move it to the middle of the sinks.
-set select [$block findInst [get_full_name [get_cells -filter "ref_name =~ AO222*" *u_select]]]
+set select [$block findInst [get_full_name [get_cells -filter "ref_name =~ NAND3*" *u_clock_mux*u_select]]]
 set dbu [$block getDbUnitsPerMicron]
 lassign [$select getLocation] select_x select_y
 set root_net [[$select findITerm Y] getNet]
@@ -68,6 +68,81 @@ foreach inst [$block getInsts] {
 }
 clock_tree_synthesis -clk_nets [join $roots] -buf_list $clock_buffers -root_buf $clock_tree_root -sink_clustering_enable
 repair_clock_nets
+
+# inverting pair in the top of the tree
+# every buffer passes a falling edge later than a rising one, and the tree took 18 ps off the low phase of
+# the muxed clock (run 12). the root buffer and, in each subtree, the buffers two branchings down (or
+# fewer, where a clock pin hangs higher) become inverters, so that the levels between carry the clock
+# inverted and give back about what the levels below take. the tree builder's own root buffer, right
+# ahead of the register tree's first buffer, goes, which saves 13 ps of insertion at SS.
+set branch_depth 2
+set inverter_for {
+  BUFx24_ASAP7_75t_SL INVx13_ASAP7_75t_SL
+  BUFx16f_ASAP7_75t_SL INVx13_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL INVx11_ASAP7_75t_SL
+  BUFx8_ASAP7_75t_SL INVx8_ASAP7_75t_SL
+  BUFx4_ASAP7_75t_SL INVx4_ASAP7_75t_SL
+}
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc is_buffer {iterm} {
+  return [string match BUF* [[[$iterm getInst] getMaster] getName]]
+}
+proc make_inverter {inst} {
+  global inverter_for
+  set master [[$inst getMaster] getName]
+  if {![dict exists $inverter_for $master]} {
+    utl::error FLW 66 "[$inst getName] ($master) has no inverter to take its place"
+  }
+  $inst swapMaster [[ord::get_db] findMaster [dict get $inverter_for $master]]
+}
+
+foreach load [net_loads $root_net] {
+  if {![is_buffer $load]} {
+    utl::error FLW 67 "[[$load getInst] getName] hangs on the root net"
+  }
+  set inst [$load getInst]
+  set output [[$inst findITerm Y] getNet]
+  set below [net_loads $output]
+  if {[llength $below] == 1 && [is_buffer [lindex $below 0]]} {
+    [lindex $below 0] connect $root_net
+    utl::info FLW 68 "[$inst getName] removed ahead of [[[lindex $below 0] getInst] getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+
+set inverted {}
+foreach load [net_loads $root_net] {
+  set level [list [$load getInst]]
+  for {set depth 1} {$depth <= $branch_depth} {incr depth} {
+    set next {}
+    set all_buffers 1
+    foreach inst $level {
+      foreach iterm [net_loads [[$inst findITerm Y] getNet]] {
+        lappend next [$iterm getInst]
+        if {![is_buffer $iterm]} {
+          set all_buffers 0
+        }
+      }
+    }
+    if {!$all_buffers || [llength $next] == 0} break
+    set level $next
+  }
+  foreach inst $level {
+    make_inverter $inst
+    lappend inverted [$inst getName]
+  }
+}
+make_inverter $root_buffer
+utl::info FLW 68 "root buffer and [llength $inverted] buffers made inverters: [join $inverted]"
 
 # gated branches and srams balanced against the register tree
 # the tree builder hangs the clock gates on a shallow tree of their own and balances neither their
@@ -121,6 +196,28 @@ proc core_arrival {iterm} {
   }
   $paths finish
   return $latency
+}
+
+# inverters between a net and the select, or nothing for a net off the core tree
+proc net_inversions {net} {
+  set count 0
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match *u_clock_mux.u_select [$driver getName]]} {
+      return $count
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(INV|CKINV)} $master]} {
+      incr count
+    } elseif {![regexp {^(BUF|HB|ICG)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
+  }
+  return ""
 }
 
 # clock pins below a net, through buffers
@@ -281,7 +378,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
           $pin connect [[$delay findITerm A] getNet]
           odb::dbInst_destroy $delay
           odb::dbNet_destroy $delay_net
-        } elseif {[string match clkbuf* [$driver getName]]} {
+        } elseif {[string match clkbuf* [$driver getName]] && [net_inversions [[$driver findITerm A] getNet]] % 2 == 0} {
           $pin connect [[$driver findITerm A] getNet]
           break
         }
@@ -339,6 +436,29 @@ while {$removed} {
     }
   }
 }
+
+# clock polarity
+# every clock pin below the select must see an even number of inverters. the tree builder's dummy loads
+# drive nothing and are left out.
+set odd {}
+set checked 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} continue
+  set pin [$inst findITerm [expr {[$master isBlock] ? "clk" : "CLK"}]]
+  if {$pin eq "NULL"} continue
+  if {[$pin getNet] eq "NULL"} continue
+  set count [net_inversions [$pin getNet]]
+  if {$count eq ""} continue
+  incr checked
+  if {$count % 2} {
+    lappend odd [$inst getName]
+  }
+}
+if {[llength $odd]} {
+  utl::error FLW 69 "[llength $odd] of $checked clock pins see an odd number of inverters: [lrange $odd 0 9]"
+}
+utl::info FLW 69 "$checked clock pins of the core tree see the clock in phase"
 
 # legalize the tree
 $root_buffer setPlacementStatus PLACED

@@ -135,28 +135,47 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # clock select
 # the core clock select sits at the middle of the north edge, between the two clock pins, so that both
-# clocks reach it over equal wires.
-set select [lindex [get_cells -filter "ref_name =~ AO222*" *u_select] 0]
-set select_inst [$block findInst [get_full_name $select]]
-set select_width [[$select_inst getMaster] getWidth]
+# clocks reach it over equal wires: clk_a's NAND2 on the west, the NAND3 in the middle, clk_b's NAND2 on
+# the east, and the scan clock's NAND2 beyond it. a tap in the way moves the group east of it.
+set select_names {}
+foreach pattern {*u_clock_mux*u_select_a *u_clock_mux*u_select *u_clock_mux*u_select_b *u_clock_mux*u_select_scan} \
+  cell {NAND2* NAND3* NAND2* NAND2*} {
+  set found [get_cells -filter "ref_name =~ $cell" $pattern]
+  if {[llength $found] != 1} {
+    utl::error FLW 24 "[llength $found] cells $cell match $pattern, one expected"
+  }
+  lappend select_names [get_full_name $found]
+}
+set select_insts [lmap name $select_names {$block findInst $name}]
+set group_width 0
+foreach inst $select_insts {
+  incr group_width [[$inst getMaster] getWidth]
+}
 set top_row [expr {round(($core_top - $row_height) * $dbu)}]
 set middle [expr {round(($core_left + $core_width / 2) * $dbu)}]
 set site [expr {round($site_width * $dbu)}]
-set select_x [expr {($middle - $select_width / 2) / $site * $site + round($core_left * $dbu) % $site}]
+# the NAND3's middle on the middle of the edge, so that the two NAND2s lie at equal distances from it
+set centre_offset [expr {[[[lindex $select_insts 0] getMaster] getWidth] + [[[lindex $select_insts 1] getMaster] getWidth] / 2}]
+set select_x [expr {($middle - $centre_offset) / $site * $site + round($core_left * $dbu) % $site}]
 foreach tap [$block getInsts] {
   if {[[$tap getMaster] getName] ne $tap_cell} continue
   set box [$tap getBBox]
-  if {[$box yMin] == $top_row && [$box xMax] > $select_x && [$box xMin] < $select_x + $select_width} {
+  if {[$box yMin] == $top_row && [$box xMax] > $select_x && [$box xMin] < $select_x + $group_width} {
     set select_x [$box xMax]
   }
 }
+set row_orient ""
 foreach row [$block getRows] {
   if {[[$row getBBox] yMin] == $top_row} {
-    $select_inst setOrient [$row getOrient]
+    set row_orient [$row getOrient]
   }
 }
-$select_inst setLocation $select_x $top_row
-$select_inst setPlacementStatus FIRM
+foreach inst $select_insts {
+  $inst setOrient $row_orient
+  $inst setLocation $select_x $top_row
+  $inst setPlacementStatus FIRM
+  incr select_x [[$inst getMaster] getWidth]
+}
 
 # pins
 # streams on the west and east edges, the bus and scan in the middle of the south edge, clocks at the

@@ -14,6 +14,7 @@ set lvt_logic [list \
 set instantiated [list \
   $lib_dir/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
   $lib_dir/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+  $lib_dir/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
   $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
   $lib_dir/fakeram_256x64.lib]
 

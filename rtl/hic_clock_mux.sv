@@ -45,14 +45,37 @@ module hic_clock_mux (
   assign en_b = enable_b & ~scan_mode;
 
   // select
-  AO222x2_ASAP7_75t_SL u_select (
-    .A1(en_a),
-    .A2(clk_a),
-    .B1(en_b),
-    .B2(clk_b),
-    .C1(scan_mode),
-    .C2(scan_clk),
-    .Y (clk_core)
+  // a NAND2 for each source, then a NAND3. the clock passes two inverting stages, so that each edge
+  // takes the slower transition of one stage and the faster of the other, and the select adds little
+  // to the difference between the rise and the fall of the clock. each source's edge passes a gate of
+  // its own, so that its delay does not depend on the level of the other clock.
+  logic gated_a_n;
+  logic gated_b_n;
+  logic gated_scan_n;
+
+  NAND2x2_ASAP7_75t_SL u_select_a (
+    .A(en_a),
+    .B(clk_a),
+    .Y(gated_a_n)
+  );
+
+  NAND2x2_ASAP7_75t_SL u_select_b (
+    .A(en_b),
+    .B(clk_b),
+    .Y(gated_b_n)
+  );
+
+  NAND2x2_ASAP7_75t_SL u_select_scan (
+    .A(scan_mode),
+    .B(scan_clk),
+    .Y(gated_scan_n)
+  );
+
+  NAND3x2_ASAP7_75t_SL u_select (
+    .A(gated_a_n),
+    .B(gated_b_n),
+    .C(gated_scan_n),
+    .Y(clk_core)
   );
 
 endmodule

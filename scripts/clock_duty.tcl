@@ -22,7 +22,7 @@ if {[info exists ::env(DUTY_VIEW)]} {
   sta::worst_slack_cmd max
   set clock [dict get $core_clocks $mode]
 
-  set select [get_cells -filter "ref_name =~ AO222*" *u_select]
+  set select [get_cells -filter "ref_name =~ NAND3*" *u_clock_mux*u_select]
   set root [get_cells clock_root_buffer*]
   if {[llength $select] != 1 || [llength $root] != 1} {
     puts "clock duty: [llength $select] select gates and [llength $root] root buffers found, one of each expected"
@@ -76,30 +76,34 @@ if {[info exists ::env(DUTY_VIEW)]} {
     return $found
   }
 
-  # arrivals of one edge, from the tags of the core clock that are not inverted on the way
-  proc arrival {pin edge side} {
+  # arrivals of one clock edge. the root inverter carries the clock inverted, so its output is read on
+  # either transition, and its high and low phases swap. a sink is read on the edge's own transition, so
+  # that a sink on an inverted clock has no arrival and fails.
+  proc arrival {pin edge side transitions} {
     global clock corner
     set mark [expr {$edge eq "rise" ? "^" : "v"}]
     set edge_time [[sta::find_clock $clock] time $edge]
     set found ""
-    set paths [[lindex [$pin vertices] 0] path_iterator $edge $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> path_corner path_clock path_mark]} continue
-      if {$path_corner ne $corner || $path_clock ne $clock || $path_mark ne $mark} continue
-      set time [sta::time_sta_ui [expr {[$path arrival] - $edge_time}]]
-      if {$found eq "" || ($side eq "max" && $time > $found) || ($side eq "min" && $time < $found)} {
-        set found $time
+    foreach transition $transitions {
+      set paths [[lindex [$pin vertices] 0] path_iterator $transition $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> path_corner path_clock path_mark]} continue
+        if {$path_corner ne $corner || $path_clock ne $clock || $path_mark ne $mark} continue
+        set time [sta::time_sta_ui [expr {[$path arrival] - $edge_time}]]
+        if {$found eq "" || ($side eq "max" && $time > $found) || ($side eq "min" && $time < $found)} {
+          set found $time
+        }
       }
+      $paths finish
     }
-    $paths finish
     return $found
   }
   proc write_point {channel kind pin} {
     set values {}
     foreach edge {rise fall} {
       foreach side {min max} {
-        set time [arrival $pin $edge $side]
+        set time [arrival $pin $edge $side [expr {$kind eq "root" ? {rise fall} : $edge}]]
         if {$time eq ""} {
           puts "clock duty: no $edge arrival ($side) of the core clock at [get_full_name $pin]"
           exit 1

@@ -10,7 +10,8 @@ proc fail {text} {
 # one corner
 # the routed database's delays at one corner, with both sides of the select open, so that the sdf has the
 # arcs of either mode. the session cuts the clock path out of the database: the clock ports, the clock
-# mux with the logic ahead of its enables, the select, the tree with its clock gates, and the sink pins.
+# mux with the logic ahead of its enables, the select's four gates, the tree with its clock gates, and the
+# sink pins.
 if {[info exists ::env(CLOCK_PATH_CORNER)]} {
   source flow/settings.tcl
   source flow/checks.tcl
@@ -22,15 +23,28 @@ if {[info exists ::env(CLOCK_PATH_CORNER)]} {
   read_spef $build/final.spef
   set ::clock_tree_built 1
   read_constraints constraints/hic_func_A.sdc
-  set select [get_cells -filter "ref_name =~ AO222*" *u_select]
-  set root [get_cells clock_root_buffer*]
-  if {[llength $select] != 1 || [llength $root] != 1} {
-    fail "[llength $select] select gates and [llength $root] root buffers found, one of each expected"
+
+  # the select: a NAND2 for each source, and the NAND3 that joins them
+  foreach {part pattern cell} {
+    select *u_clock_mux*u_select NAND3*
+    select_a *u_clock_mux*u_select_a NAND2*
+    select_b *u_clock_mux*u_select_b NAND2*
+    select_scan *u_clock_mux*u_select_scan NAND2*
+  } {
+    set found [get_cells -filter "ref_name =~ $cell" $pattern]
+    if {[llength $found] != 1} {
+      fail "[llength $found] cells $cell match $pattern, one expected"
+    }
+    set ${part}_name [get_full_name $found]
   }
-  set select_name [get_full_name $select]
+  set select_gates [list $select_name $select_a_name $select_b_name $select_scan_name]
+  set root [get_cells clock_root_buffer*]
+  if {[llength $root] != 1} {
+    fail "[llength $root] root buffers found, one expected"
+  }
   set root_name [get_full_name $root]
-  unset_case_analysis [get_pins $select_name/A1]
-  unset_case_analysis [get_pins $select_name/B1]
+  unset_case_analysis [get_pins $select_a_name/A]
+  unset_case_analysis [get_pins $select_b_name/A]
   file mkdir $out_dir
   set full_sdf $out_dir/hic_$corner.sdf
   write_sdf -no_timestamp -digits 4 $full_sdf
@@ -47,7 +61,7 @@ if {[info exists ::env(CLOCK_PATH_CORNER)]} {
     return ""
   }
 
-  # the logic ahead of the select's enable and test inputs, back to the ports
+  # the logic ahead of the select's enables and test inputs, back to the ports
   proc add_fanin {iterm} {
     global cells inputs
     set net [$iterm getNet]
@@ -75,13 +89,18 @@ if {[info exists ::env(CLOCK_PATH_CORNER)]} {
       }
     }
   }
-  set select_inst [$block findInst $select_name]
-  dict set cells $select_name $select_inst
-  foreach pin {A1 B1 C1 C2} {
-    add_fanin [$select_inst findITerm $pin]
+  foreach name $select_gates {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail "no instance $name in the database"
+    }
+    dict set cells $name $inst
+  }
+  foreach pin [list $select_a_name/A $select_b_name/A $select_scan_name/A $select_scan_name/B] {
+    add_fanin [$block findITerm $pin]
   }
 
-  # the trees of clk_a and clk_b, forward to the sink pins
+  # the trees of clk_a and clk_b, forward through their select gates to the sink pins
   set sinks {}
   set queue {}
   foreach port {clk_a clk_b} {
@@ -98,7 +117,7 @@ if {[info exists ::env(CLOCK_PATH_CORNER)]} {
       set name [$inst getName]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      if {$name eq $select_name || [regexp {^(BUF|HB|INV|CKINV)} $master]
+      if {$name in [list $select_a_name $select_b_name $select_name] || [regexp {^(BUF|HB|INV|CKINV)} $master]
           || ([string match ICG* $master] && $pin eq "CLK")} {
         dict set cells $name $inst
         foreach output [$inst getITerms] {
@@ -188,8 +207,8 @@ if {[info exists ::env(CLOCK_PATH_CORNER)]} {
   foreach {point pin} [list select_y $select_name/Y root_y $root_name/Y] {
     lappend points "  assign $point = [net_name [[$block findITerm $pin] getNet]];"
   }
-  foreach {point pin} {en_a A1 en_b B1 clock_a A2 clock_b B2} {
-    lappend points "  assign $point = [dict get $pin_wires $select_name/$pin];"
+  foreach {point pin} [list en_a $select_a_name/A clock_a $select_a_name/B en_b $select_b_name/A clock_b $select_b_name/B] {
+    lappend points "  assign $point = [dict get $pin_wires [plain $pin]];"
   }
 
   set channel [open $out_dir/clock_path.v w]
@@ -218,9 +237,8 @@ if {[info exists ::env(CLOCK_PATH_CORNER)]} {
   close $channel
 
   # delays of the path
-  # the late delay of each arc, in ns. the select's clock arcs take the condition in which their own enable
-  # is high, the other enables low and scan_clk held, the worst of the other clock's two levels. every
-  # other arc takes the unconditional entry, which OpenSTA writes as the worst of its conditions.
+  # the late delay of each arc, in ns, from its unconditional entry, which OpenSTA writes as the worst of
+  # its conditions. the select's gates have no conditional arcs.
   proc late {triple} {
     if {$triple eq "()"} {
       return ""
@@ -233,38 +251,6 @@ if {[info exists ::env(CLOCK_PATH_CORNER)]} {
     }
     return [expr {$high / 1000.0}]
   }
-  proc select_condition {arc condition} {
-    lassign $arc from to
-    if {![regexp {^([ABC])2$} $from -> side]} {
-      return 0
-    }
-    set fixed [dict create A1 0 B1 0 C1 0 C2 0]
-    dict set fixed ${side}1 1
-    dict unset fixed $from
-    set free {}
-    foreach pin {A2 B2} {
-      if {$pin ne $from} {
-        lappend free $pin
-      }
-    }
-    set expression [string map {& && | || ~ !} $condition]
-    for {set levels 0} {$levels < (1 << [llength $free])} {incr levels} {
-      set values $fixed
-      set bit 0
-      foreach pin $free {
-        dict set values $pin [expr {($levels >> $bit) & 1}]
-        incr bit
-      }
-      set test $expression
-      dict for {pin value} $values {
-        regsub -all "\\m$pin\\M" $test $value test
-      }
-      if {[expr $test]} {
-        return 1
-      }
-    }
-    return 0
-  }
 
   set delays {}
   set interconnects {}
@@ -276,28 +262,29 @@ if {[info exists ::env(CLOCK_PATH_CORNER)]} {
       set instance [plain $instance]
       continue
     }
-    if {[regexp {^\s*\(INTERCONNECT (\S+) (\S+) (\([^)]*\)) (\([^)]*\))\)} $line -> from to rise fall]} {
+    # OpenSTA writes one triple for an arc whose rise and fall delays are equal
+    if {[regexp {^\s*\(INTERCONNECT (\S+) (\S+) (\([^)]*\))(?: (\([^)]*\)))?\)} $line -> from to rise fall]} {
+      set fall [expr {$fall eq "" ? $rise : $fall}]
       dict set interconnects "[plain $from] [plain $to]" [list [late $rise] [late $fall]]
       continue
     }
+    if {[regexp {^\s*\(INTERCONNECT} $line]} {
+      fail "unread line $line"
+    }
     if {![dict exists $instances $instance]} continue
     if {[regexp {^\s*\(COND (.*)$} $line -> condition]} continue
-    if {[regexp {^\s*\(IOPATH (?:\((?:posedge|negedge) (\S+)\)|(\S+)) (\S+) (\([^)]*\)) (\([^)]*\))\)} $line -> edge_pin plain_pin to rise fall]} {
+    if {[regexp {^\s*\(IOPATH (?:\((?:posedge|negedge) (\S+)\)|(\S+)) (\S+) (\([^)]*\))(?: (\([^)]*\)))?\)} $line -> edge_pin plain_pin to rise fall]} {
       set from [expr {$edge_pin ne "" ? $edge_pin : $plain_pin}]
       set key [list $instance $from $to]
+      set fall [expr {$fall eq "" ? $rise : $fall}]
       set rise [late $rise]
       set fall [late $fall]
-      if {$condition eq ""} {
-        if {![dict exists $delays $key]} {
-          dict set delays $key [list $rise $fall]
-        }
-      } elseif {$instance eq $select_name && [select_condition [list $from $to] $condition]} {
-        lassign [expr {[dict exists $delays "$key cond"] ? [dict get $delays "$key cond"] : {{} {}}}] best_rise best_fall
-        if {$rise ne "" && ($best_rise eq "" || $rise > $best_rise)} { set best_rise $rise }
-        if {$fall ne "" && ($best_fall eq "" || $fall > $best_fall)} { set best_fall $fall }
-        dict set delays "$key cond" [list $best_rise $best_fall]
+      if {$condition eq "" && ![dict exists $delays $key]} {
+        dict set delays $key [list $rise $fall]
       }
       set condition ""
+    } elseif {[regexp {^\s*\(IOPATH} $line]} {
+      fail "unread line $line"
     }
   }
   close $channel
@@ -316,11 +303,8 @@ if {[info exists ::env(CLOCK_PATH_CORNER)]} {
   dict for {name short} $instances {
     set arcs {}
     dict for {key value} $delays {
-      lassign $key instance from to kind
-      if {$instance ne $name || $kind ne ""} continue
-      if {[dict exists $delays "$key cond"]} {
-        set value [dict get $delays "$key cond"]
-      }
+      lassign $key instance from to
+      if {$instance ne $name} continue
       lassign $value rise fall
       if {$rise eq "" || $fall eq ""} {
         # an arc with one output edge alone (a clock gate's release, a flop's output) keeps both

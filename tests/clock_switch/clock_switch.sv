@@ -1,33 +1,82 @@
 `timescale 1ns/1ps
 
-// the select gate is found by its cell, so that the same probe works in the RTL hierarchy and in a
-// flattened netlist, where the mux's own nets have lost their names
+// the select's cells are found by their kit cell and instance name, so that the same probes work in the
+// RTL hierarchy and in a flattened netlist, where the mux's own nets have lost their names. the enables
+// are read at the A pins of the two NAND2 cells, the core clock at the output of the NAND3.
 package clock_probe;
   logic clock = 1'b0;
   logic enable_a = 1'b0;
   logic enable_b = 1'b0;
-  int cells = 0;
+  int select_cells = 0;
+  int enable_a_cells = 0;
+  int enable_b_cells = 0;
+
+  // *u_clock_mux*.NAME, as the constraints find the select's cells
+  function automatic bit named(input string probe_path, input string name);
+    string path;
+    string tail;
+    int last;
+    last = probe_path.len() - 1;
+    while (last > 0 && probe_path[last] != ".") last--;
+    path = probe_path.substr(0, last - 1);
+    tail = {".", name};
+    if (path.len() < tail.len() || path.substr(path.len() - tail.len(), path.len() - 1) != tail) return 0;
+    for (int i = 0; i + 11 <= path.len() - tail.len(); i++) begin
+      if (path.substr(i, i + 10) == "u_clock_mux") return 1;
+    end
+    return 0;
+  endfunction
 endpackage
 
 module clock_select_probe (
-  input logic enable_a,
-  input logic enable_b,
   input logic clock
 );
 
+  bit found = 0;
+
   initial begin
-    clock_probe::cells++;
+    found = clock_probe::named($sformatf("%m"), "u_select");
+    if (found) begin
+      clock_probe::select_cells++;
+      clock_probe::clock = clock;
+    end
   end
 
-  always @(enable_a or enable_b or clock) begin
-    clock_probe::enable_a = enable_a;
-    clock_probe::enable_b = enable_b;
-    clock_probe::clock = clock;
+  always @(clock) begin
+    if (found) clock_probe::clock = clock;
   end
 
 endmodule
 
-bind AO222x2_ASAP7_75t_SL clock_select_probe probe (.enable_a(A1), .enable_b(B1), .clock(Y));
+module clock_enable_probe (
+  input logic enable
+);
+
+  bit side_a = 0;
+  bit side_b = 0;
+
+  initial begin
+    side_a = clock_probe::named($sformatf("%m"), "u_select_a");
+    side_b = clock_probe::named($sformatf("%m"), "u_select_b");
+    if (side_a) begin
+      clock_probe::enable_a_cells++;
+      clock_probe::enable_a = enable;
+    end
+    if (side_b) begin
+      clock_probe::enable_b_cells++;
+      clock_probe::enable_b = enable;
+    end
+  end
+
+  always @(enable) begin
+    if (side_a) clock_probe::enable_a = enable;
+    if (side_b) clock_probe::enable_b = enable;
+  end
+
+endmodule
+
+bind NAND3x2_ASAP7_75t_SL clock_select_probe probe (.clock(Y));
+bind NAND2x2_ASAP7_75t_SL clock_enable_probe probe (.enable(A));
 
 module clock_switch;
 
@@ -216,8 +265,9 @@ module clock_switch;
         fail($sformatf("no backpressure after clk_sel change %0d", i));
       end
     end
-    if (clock_probe::cells != 1) begin
-      $display("CLOCK FAIL %0d clock select cells found, expected 1", clock_probe::cells);
+    if (clock_probe::select_cells != 1 || clock_probe::enable_a_cells != 1 || clock_probe::enable_b_cells != 1) begin
+      $display("CLOCK FAIL %0d NAND3 u_select, %0d NAND2 u_select_a and %0d NAND2 u_select_b found, expected one of each",
+               clock_probe::select_cells, clock_probe::enable_a_cells, clock_probe::enable_b_cells);
       $display("BENCH FAIL clock select not found");
     end else if (!armed || phases == 0) begin
       $display("CLOCK FAIL no phase of the core clock was measured");

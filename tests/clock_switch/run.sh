@@ -32,7 +32,7 @@ done
 
 # kit cells under the names that the RTL instantiates
 mkdir -p $work/cells
-for file in AO_RVT_TT_201020 INVBUF_RVT_TT_201020; do
+for file in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 SIMPLE_RVT_TT_201020; do
   sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $kit/asap7sc7p5t_$file.v > $work/cells/${file}_SL.v
 done
 

@@ -166,8 +166,10 @@ view-checksums: $(BUILD_DIR)/views.done
 
 # the project's own checks run after sign-off, whatever its verdict, and any failure fails the target
 OWN_CHECKS := clock-report check-routed sim-scan-shift-routed sim-four-state sim-clock-switch
+# SIGNOFF_FLAGS passes --record to the whole run once the views are committed
+SIGNOFF_FLAGS ?=
 signoff: route finish views
-	@signoff run signoff/hic.toml -j $(THREADS) --out build/signoff/full; verdict=$$?; failed=""; \
+	@signoff run signoff/hic.toml -j $(THREADS) --out build/signoff/full $(SIGNOFF_FLAGS); verdict=$$?; failed=""; \
 	  for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	  done; \

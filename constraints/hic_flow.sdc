@@ -17,19 +17,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # mode
 # mode A and scan shift at once. scan_mode and scan_en stay free, so that the trees carry both the
 # functional clock and scan_clk, and the shift paths get hold repair beside the functional ones.
-# the select: a NAND2 on each clock (enable on A), and the NAND3 that joins them
+# the select: a NAND2 on each clock (enable on B), and the NAND3 that joins them
 set core_select_a [get_full_name [get_cells -filter "ref_name =~ NAND2*" *u_clock_mux*u_select_a]]
 set core_select_b [get_full_name [get_cells -filter "ref_name =~ NAND2*" *u_clock_mux*u_select_b]]
 # the core clock select passes clk_a or scan_clk, never clk_b
-set_case_analysis 1 [get_pins $core_select_a/A]
-set_case_analysis 0 [get_pins $core_select_b/A]
+set_case_analysis 1 [get_pins $core_select_a/B]
+set_case_analysis 0 [get_pins $core_select_b/B]
 # scan_clk reaches the trees only when scan_mode turns the functional clocks off at both selects
 set_clock_groups -physically_exclusive -group SCAN_CLK -group {CLK_A CLK_B HCLK}
 # scan_mode is static through a test and changes only while scan_clk is stopped, so the gating check that
 # the timer infers where it meets scan_clk at the select's NAND2 is not timed. the sign-off modes hold
 # scan_mode by case analysis instead.
 set core_select_scan [get_full_name [get_cells -filter "ref_name =~ NAND2*" *u_clock_mux*u_select_scan]]
-set_disable_timing -from A -to Y [get_cells $core_select_scan]
+set_disable_timing -from B -to Y [get_cells $core_select_scan]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]

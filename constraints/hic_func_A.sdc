@@ -13,15 +13,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # mode
-# the select: a NAND2 on each clock (enable on A), and the NAND3 that joins them
+# the select: a NAND2 on each clock (enable on B), and the NAND3 that joins them
 set core_select_a [get_full_name [get_cells -filter "ref_name =~ NAND2*" *u_clock_mux*u_select_a]]
 set core_select_b [get_full_name [get_cells -filter "ref_name =~ NAND2*" *u_clock_mux*u_select_b]]
 # functional mode: scan muxes and clock-gate test pins off
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 # mode A: the core clock select passes clk_a only
-set_case_analysis 1 [get_pins $core_select_a/A]
-set_case_analysis 0 [get_pins $core_select_b/A]
+set_case_analysis 1 [get_pins $core_select_a/B]
+set_case_analysis 0 [get_pins $core_select_b/B]
 
 # drivers and loads
 # a timing view for the chip level is written without the driving cell, which would otherwise count in

@@ -239,10 +239,25 @@ proc tree_sinks {net} {
 }
 
 set core_source [tree_source $root_net]
+# each clock gate gets a buffer of its own beside it. a gate on a long tree net saw 110 ps edges, and its
+# falling output then came 7 to 12 ps later than its rising one; behind a local buffer the two match.
+set gate_master [[ord::get_db] findMaster $clock_delay_buffer]
 set moved {}
+set gate_index 0
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend moved [list [$inst findITerm CLK] [$inst findITerm GCLK]]
+    set pin [$inst findITerm CLK]
+    set buffer [odb::dbInst_create $block $gate_master "clock_gate_driver_$gate_index"]
+    set buffer_net [odb::dbNet_create $block "clock_gate_driver_net_$gate_index"]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect [$pin getNet]
+    [$buffer findITerm Y] connect $buffer_net
+    $pin connect $buffer_net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend moved [list [$buffer findITerm A] [$inst findITerm GCLK]]
+    incr gate_index
   }
 }
 
@@ -285,6 +300,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   foreach entry $moved {
     lassign $entry pin output
     dict set gated [[$pin getInst] getName] 1
+    dict set gated [[$output getInst] getName] 1
     if {$output ne ""} {
       foreach sink [tree_sinks [$output getNet]] {
         dict set gated [[$sink getInst] getName] 1

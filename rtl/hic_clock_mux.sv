@@ -48,26 +48,27 @@ module hic_clock_mux (
   // a NAND2 for each source, then a NAND3. the clock passes two inverting stages, so that each edge
   // takes the slower transition of one stage and the faster of the other, and the select adds little
   // to the difference between the rise and the fall of the clock. each source's edge passes a gate of
-  // its own, so that its delay does not depend on the level of the other clock.
+  // its own, so that its delay does not depend on the level of the other clock. the clock takes the NAND2's
+  // A input, where rise and fall differ by 2 ps more than at B, which centres the phases at the registers.
   logic gated_a_n;
   logic gated_b_n;
   logic gated_scan_n;
 
   NAND2x2_ASAP7_75t_SL u_select_a (
-    .A(en_a),
-    .B(clk_a),
+    .A(clk_a),
+    .B(en_a),
     .Y(gated_a_n)
   );
 
   NAND2x2_ASAP7_75t_SL u_select_b (
-    .A(en_b),
-    .B(clk_b),
+    .A(clk_b),
+    .B(en_b),
     .Y(gated_b_n)
   );
 
   NAND2x2_ASAP7_75t_SL u_select_scan (
-    .A(scan_mode),
-    .B(scan_clk),
+    .A(scan_clk),
+    .B(scan_mode),
     .Y(gated_scan_n)
   );
 

@@ -43,8 +43,8 @@ if {[info exists ::env(CLOCK_PATH_CORNER)]} {
     fail "[llength $root] root buffers found, one expected"
   }
   set root_name [get_full_name $root]
-  unset_case_analysis [get_pins $select_a_name/A]
-  unset_case_analysis [get_pins $select_b_name/A]
+  unset_case_analysis [get_pins $select_a_name/B]
+  unset_case_analysis [get_pins $select_b_name/B]
   file mkdir $out_dir
   set full_sdf $out_dir/hic_$corner.sdf
   write_sdf -no_timestamp -digits 4 $full_sdf
@@ -96,7 +96,7 @@ if {[info exists ::env(CLOCK_PATH_CORNER)]} {
     }
     dict set cells $name $inst
   }
-  foreach pin [list $select_a_name/A $select_b_name/A $select_scan_name/A $select_scan_name/B] {
+  foreach pin [list $select_a_name/B $select_b_name/B $select_scan_name/A $select_scan_name/B] {
     add_fanin [$block findITerm $pin]
   }
 
@@ -207,7 +207,7 @@ if {[info exists ::env(CLOCK_PATH_CORNER)]} {
   foreach {point pin} [list select_y $select_name/Y root_y $root_name/Y] {
     lappend points "  assign $point = [net_name [[$block findITerm $pin] getNet]];"
   }
-  foreach {point pin} [list en_a $select_a_name/A clock_a $select_a_name/B en_b $select_b_name/A clock_b $select_b_name/B] {
+  foreach {point pin} [list en_a $select_a_name/B clock_a $select_a_name/A en_b $select_b_name/B clock_b $select_b_name/A] {
     lappend points "  assign $point = [dict get $pin_wires [plain $pin]];"
   }
 

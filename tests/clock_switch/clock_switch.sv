@@ -2,7 +2,7 @@
 
 // the select's cells are found by their kit cell and instance name, so that the same probes work in the
 // RTL hierarchy and in a flattened netlist, where the mux's own nets have lost their names. the enables
-// are read at the A pins of the two NAND2 cells, the core clock at the output of the NAND3.
+// are read at the B pins of the two NAND2 cells, the core clock at the output of the NAND3.
 package clock_probe;
   logic clock = 1'b0;
   logic enable_a = 1'b0;
@@ -76,7 +76,7 @@ module clock_enable_probe (
 endmodule
 
 bind NAND3x2_ASAP7_75t_SL clock_select_probe probe (.clock(Y));
-bind NAND2x2_ASAP7_75t_SL clock_enable_probe probe (.enable(A));
+bind NAND2x2_ASAP7_75t_SL clock_enable_probe probe (.enable(B));
 
 module clock_switch;
 

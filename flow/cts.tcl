@@ -71,7 +71,7 @@ repair_clock_nets
 
 # inverting pair in the top of the tree
 # every buffer passes a falling edge later than a rising one, and the tree took 18 ps off the low phase of
-# the muxed clock (run 12). the root buffer and, in each subtree, the buffers two branchings down (or
+# the muxed clock (run 12). the root buffer and, in the register tree, the buffers two branchings down (or
 # fewer, where a clock pin hangs higher) become inverters, so that the levels between carry the clock
 # inverted and give back about what the levels below take. the tree builder's own root buffer, right
 # ahead of the register tree's first buffer, goes, which saves 13 ps of insertion at SS.
@@ -119,10 +119,25 @@ foreach load [net_loads $root_net] {
   }
 }
 
+# the clock gates' tree is inverted one branching down only. two down, its gated registers saw 9 ps
+# less rise and fall difference than the others at SS, and the late gates could not move up across the
+# inverters, which put 366 ps of insertion on them (trial on commit c2ad115).
+proc drives_gates {inst} {
+  foreach iterm [net_loads [[$inst findITerm Y] getNet]] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+    if {[is_buffer $iterm] && [drives_gates [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set inverted {}
 foreach load [net_loads $root_net] {
   set level [list [$load getInst]]
-  for {set depth 1} {$depth <= $branch_depth} {incr depth} {
+  set depth_limit [expr {[drives_gates [$load getInst]] ? 1 : $branch_depth}]
+  for {set depth 1} {$depth <= $depth_limit} {incr depth} {
     set next {}
     set all_buffers 1
     foreach inst $level {

@@ -123,7 +123,11 @@ foreach load [net_loads $root_net] {
 # less rise and fall difference than the others at SS, and the late gates could not move up across the
 # inverters, which put 366 ps of insertion on them (trial on commit c2ad115).
 proc drives_gates {inst} {
-  foreach iterm [net_loads [[$inst findITerm Y] getNet]] {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [net_loads $net] {
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       return 1
     }
@@ -141,7 +145,9 @@ foreach load [net_loads $root_net] {
     set next {}
     set all_buffers 1
     foreach inst $level {
-      foreach iterm [net_loads [[$inst findITerm Y] getNet]] {
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL"} continue
+      foreach iterm [net_loads $net] {
         lappend next [$iterm getInst]
         if {![is_buffer $iterm]} {
           set all_buffers 0

@@ -90,8 +90,9 @@ or flow run that covers it. Bench runs are named as in the verification plan.
      - A chain of AND, OR and AO22 gates ahead of the tree and a stock tree
        exceeded the 350 ps insertion limit.
      - serious
-     - One ``AO222x2`` select gate; SLVT clock buffers; 40 ps to the root and
-       290 ps beyond.
+     - A two-stage select (three ``NAND2`` and a ``NAND3``, which replaced
+       the first ``AO222x2`` to keep the clock's duty cycle); SLVT clock
+       buffers; 40 ps to the root and 290 ps beyond.
      - trial tree at placement; insertion-delay report from the routed
        database (``make clock-report``; run 12: 347.5 ps func_A, 345.8 ps
        func_B)

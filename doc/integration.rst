@@ -131,5 +131,8 @@ requirements allow once the routed delays are counted. In mode A the low phase
 at the registers is 366.9 ps at SS, 380.1 ps at TT and 391.9 ps at FF in
 static timing (``make clock-duty``, run 12), and 376.2 ps at SS in the SDF
 simulation of the switch. The select gate's slower fall and the tree buffers
-cause it. Mode B keeps at least 467 ps. ``doc/release.rst`` lists the other
-open items.
+caused it. Mode B keeps at least 467 ps. The select is now two ``NAND``
+stages and the upper tree an inverting pair (``runs/duty_cycle.rst``); on the
+placed tree of run 13 every phase is estimated at 400.5 ps or more. The
+figures in these notes are run 12's until run 13 is routed and signed off.
+``doc/release.rst`` lists the other open items.

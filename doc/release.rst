@@ -53,7 +53,10 @@ Open items
   clock-duty`` reads the low phase of CLK_A at 366.9 ps at the sinks at SS
   (func_A), against 400 ps; the select output alone is at 388.9 ps. The
   zero-delay switch simulation reads 406 ps. The cause and the trials are in
-  ``runs/closing.rst``.
+  ``runs/closing.rst``. The select, the upper tree and the clock gates' drivers
+  have changed since (``runs/duty_cycle.rst``), and on run 13's placed tree
+  every phase is estimated at 400.5 ps or more. The views and checksums
+  above are run 12's and are rebuilt by run 13, which is not yet signed off.
 - Figures through the SRAMs rest on their typical-only abstract model and are
   estimates, as are power and IR drop.
 - Mutant 6 (the bridge's capture held at 1) survives; ``doc/verification.rst``

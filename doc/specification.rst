@@ -326,14 +326,25 @@ block idles for 3 cycles of each 8. The datapath is the same in both modes.
 Clocking
 --------
 
-The core clock is the output of one ``AO222x2`` gate, which ORs CLK_A gated by
-``en_a``, CLK_B gated by ``en_b`` and SCAN_CLK gated by ``scan_mode``. Each
-enable comes from a negative-edge flop in its own clock domain, which rises
-only after the other enable has been seen low through a two-stage synchronizer
-on the same clock's falling edges. The enables change only while their clock is
-low, so the gate output never has a phase shorter than that of its input
-clocks. Both enables are forced low while ``scan_mode`` is 1. The HCLK tree has
-its own ``AO22x2`` test select between HCLK and SCAN_CLK.
+The core clock is selected by three ``NAND2x2`` gates and a ``NAND3x2`` gate.
+Each ``NAND2`` gates one clock with its enable (CLK_A with ``en_a``, CLK_B with
+``en_b``, SCAN_CLK with ``scan_mode``) and the ``NAND3`` joins them. Each enable
+comes from a negative-edge flop in its own clock domain, which rises only after
+the other enable has been seen low through a two-stage synchronizer on the same
+clock's falling edges. The enables change only while their clock is low, so the
+select's output never has a phase shorter than that of its input clocks. Both
+enables are forced low while ``scan_mode`` is 1. The HCLK tree has its own
+``AO22x2`` test select between HCLK and SCAN_CLK.
+
+Each clock edge passes two inverting stages in the select, so a rising edge
+takes the slow transition of one stage and the fast transition of the other,
+and a falling edge the reverse. The select therefore adds little to the
+difference between the rise and fall delays of the clock, which would
+otherwise shorten one phase of the core clock. Each clock also has a gate of
+its own, so its delay does not depend on the level of the other clock. The
+clock enters each ``NAND2`` at its ``A`` input and the enable at ``B``. At
+``A`` the rise and fall delays differ by about 2 ps more, which centres the
+two phases at the registers.
 
 A change of ``clk_sel`` is seen by the running side, whose enable falls. The
 other side's enable rises once that is seen on its own clock. The core logic is
@@ -470,9 +481,9 @@ to the M6 straps. Signals route on M2 to M7.
 Clock tree
 ~~~~~~~~~~
 
-One tree, rooted at the ``AO222x2`` select in the middle of the north edge,
-reaches every flop and the six macro clock pins. A strong buffer is fixed beside
-the select gate, the clock buffers are SLVT, and clock wires are estimated on M5.
+One tree, rooted at the select's ``NAND3`` in the middle of the north edge,
+reaches every flop and the six macro clock pins. A strong driver is fixed beside
+the select, the clock buffers are SLVT, and clock wires are estimated on M5.
 The macro clock pins are disconnected before the tree is built and each hung on
 a leaf of its own afterwards, since one macro clock pin loads as much as about
 25 flops. The budget is 40 ps from the port to the root and 290 ps from the root
@@ -480,3 +491,15 @@ to the farthest sink. Each clock port meets one SLVT buffer (``BUFx4`` at
 placement, ``BUFx8`` after the ECO stage) ahead of the select and the clock
 mux's falling-edge flops, as every other port meets one
 buffer, so that the neighbors drive one known load.
+
+Every buffer passes a falling edge more slowly than a rising one, and over the
+ten levels of a buffer tree this shortened the low phase of the core clock by
+about 18 ps at SS. The driver beside the select is therefore an inverter, and
+so is, in each subtree, the level two branchings below it (or the level above a
+clock pin that hangs higher). The levels between carry the clock inverted, so
+their rise and fall difference offsets that of the levels below. Every core
+clock pin sees an even number of inverters, which the tree stage checks. The
+tree builder's own root buffer, which stood right ahead of the register tree's
+first buffer, is removed. Each clock gate is driven by a ``BUFx2`` of its own
+beside it. A gate on a long tree net saw edges of about 110 ps, and its falling
+output then came up to 12 ps later than its rising one.

@@ -335,11 +335,14 @@ checks but not in its bench check or at a release.
      - the eleven runs of ``hic_tb``
      - coefficient step timing, below
 
-``clock_switch`` (``tests/clock_switch/clock_switch.sv``) binds its probe to the
-kit's ``AO222x2_ASAP7_75t_SL`` cell of the core clock select and fails when it
-does not find exactly one such cell. The cell keeps its name in the flattened
-netlist of a mutant, where the mux's nets do not. ``make sim-clock-switch`` runs
-the same bench with the kit's model of the cell.
+``clock_switch`` (``tests/clock_switch/clock_switch.sv``) binds its probes to
+the kit's ``NAND3x2_ASAP7_75t_SL`` and ``NAND2x2_ASAP7_75t_SL`` cells and keeps
+those named ``u_select``, ``u_select_a`` and ``u_select_b`` in the clock mux.
+It reads the core clock at the ``NAND3`` output and the enables at the ``B``
+pins of the two ``NAND2`` gates, and fails unless it finds exactly one of each.
+The cells keep their names in the flattened netlist of a mutant, where the
+mux's nets do not. ``make sim-clock-switch`` runs the same bench with the kit's
+models of the cells.
 
 ``hic_step_tb`` (``tb/hic_step_check.sv``) binds a checker into
 ``hic_canceller``. The checker keeps its own copy of the coefficient bank,
@@ -429,15 +432,23 @@ miss, and each was seen to fail on a bad input.
   and CLK_B started 0, 1, 25, 51, 76 and 100.7 ps after CLK_A. Its cell
   models have no delay, so its shortest phase is the ideal half period.
 * ``make clock-duty``: the rise and fall arrivals of the core clock at the
-  select output, after the root buffer and at the sinks, in func_A and func_B
+  select output, after the root inverter and at the sinks, in func_A and func_B
   at SS, TT and FF, one corner a session, and from them the shortest high and
   low phase against 400 ps. Seen to fail with a limit of 406.5 ps and with a
-  figure that cannot be read.
+  figure that cannot be read, on run 12. Since commit 7e484ee it reads the
+  root inverter's output on either transition, and a register on the
+  edge's own transition only, so that a register on an inverted clock fails.
 * ``make sim-clock-switch-sdf``: the clock path cut out of the routed
   database (select, tree and sink pins) simulated in Icarus with SDF from
   OpenSTA at each corner, at two phases of CLK_B. The kit's Verilog models
   have specify blocks with every delay 0, and Icarus ignores ``COND`` and
   interconnect delays, so the run uses copies of the models with one
-  unconditional path per pin pair, the select's delays in the state where its
-  own enable is high, and a wire cell for each interconnect delay. Icarus
+  unconditional path per pin pair (the select's ``NAND`` arcs have no
+  condition), and a wire cell for each interconnect delay. Icarus
   takes the late delays without derate. An SDF of zeros passes at 406.9 ps.
+
+The tree stage (``flow/cts.tcl``) also stops the flow when any register, clock
+gate or SRAM clock pin below the core clock select sees an odd number of
+inverters, since the upper tree carries the clock inverted. Seen to fail on the
+tree of commit 7e484ee with one leaf buffer swapped for an inverter (9 of
+10,960 clock pins).

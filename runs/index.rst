@@ -160,3 +160,13 @@ record below the table.
      - 0
      - 0
      - 86,181 cells, SLVT 2.9%, 55.8%
+   * - 13 :doc:`duty_cycle`
+     - c2ad115, 2fbf417
+     - tree stage (routing under way when recorded)
+     - −14.3 (tree stage, placement parasitics)
+     - n/a
+     - n/a
+     - +3.0 (tree stage)
+     - n/a
+     - n/a
+     - n/a

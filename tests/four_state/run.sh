@@ -37,6 +37,7 @@ done
 yosys -q -l $work/registers.log -p "
   read_liberty -lib $lib/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz
   read_liberty -lib $lib/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
+  read_liberty -lib $lib/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
   read_liberty -lib $lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
   read_liberty -lib $lib/fakeram_256x64.lib
   read_slang --threads 3 --top hic ${design[*]}
@@ -51,7 +52,7 @@ yosys -q -l $work/registers.log -p "
 python3 tests/four_state/core_registers.py $work/registers.json $work/core_registers.svh || fail "no register list"
 
 # kit cells under the names that the RTL instantiates
-for file in AO_RVT_TT_201020 INVBUF_RVT_TT_201020; do
+for file in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 SIMPLE_RVT_TT_201020; do
   sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $kit/asap7sc7p5t_$file.v > $work/cells/${file}_SL.v
 done
 

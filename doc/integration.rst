@@ -133,6 +133,7 @@ static timing (``make clock-duty``, run 12), and 376.2 ps at SS in the SDF
 simulation of the switch. The select gate's slower fall and the tree buffers
 caused it. Mode B keeps at least 467 ps. The select is now two ``NAND``
 stages and the upper tree an inverting pair (``runs/duty_cycle.rst``); on the
-placed tree of run 13 every phase is estimated at 400.5 ps or more. The
-figures in these notes are run 12's until run 13 is routed and signed off.
+routed database of run 13 every phase is at least 401.6 ps, but its insertion
+delay is 351.5 ps (func_A) and 354.1 ps (func_B). The figures in these notes
+are run 12's until a run of the new flow is signed off.
 ``doc/release.rst`` lists the other open items.

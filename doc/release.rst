@@ -54,9 +54,10 @@ Open items
   (func_A), against 400 ps; the select output alone is at 388.9 ps. The
   zero-delay switch simulation reads 406 ps. The cause and the trials are in
   ``runs/closing.rst``. The select, the upper tree and the clock gates' drivers
-  have changed since (``runs/duty_cycle.rst``), and on run 13's placed tree
-  every phase is estimated at 400.5 ps or more. The views and checksums
-  above are run 12's and are rebuilt by run 13, which is not yet signed off.
+  have changed since (``runs/duty_cycle.rst``). On run 13's routed database
+  every phase is at least 401.6 ps, but run 13 misses the insertion limit
+  (351.5 ps func_A, 354.1 ps func_B) and has no sign-off run. The views and
+  checksums above are run 12's.
 - Figures through the SRAMs rest on their typical-only abstract model and are
   estimates, as are power and IR drop.
 - Mutant 6 (the bridge's capture held at 1) survives; ``doc/verification.rst``

@@ -70,15 +70,55 @@ Run 13 is ``make views`` with 12 threads in a clean clone. Synthesis and
 placement ran from an empty build folder at commit c2ad115. The tree stage and
 every later stage ran at commit 2fbf417, whose only changes are to
 ``flow/cts.tcl``. At the end of the tree stage setup read -14.3 ps and hold
-+3.0 ps with placement parasitics.
++3.0 ps with placement parasitics; after global route +19.2 ps and +5.0 ps.
+
+============  ==========================================================  ==============
+Stage         Run 13                                                      Time, peak
+============  ==========================================================  ==============
+synthesis                                                                  92 s, 0.5 GB
+place                                                                      828 s, 2.0 GB
+cts           root inverter, 6 branch inverters, 10,960 clock pins in      437 s, 2.8 GB
+              phase
+grt           setup +19.2 ps, hold +5.0 ps                                 303 s, 3.3 GB
+route         0 violations                                                 2,051 s, 32.2 GB
+ECO shift     350 new or resized cells                                     121 s, 3.5 GB
+ECO main      27 cells; before it setup +11.5 ps, hold -11.6 ps; 85,565    2,279 s, 35.2 GB
+              nets routed, 0 violations
+============  ==========================================================  ==============
+
+On the routed, extracted database (``scripts/clock_duty.tcl`` and
+``scripts/clock_report.tcl`` run in the clone, 4 threads):
+
+=============================================  =========  ===============================================
+Figure                                         Limit      Run 13
+=============================================  =========  ===============================================
+shortest high phase at the registers, func_A   400 ps     401.7 ps SS, 401.9 ps TT, 402.2 ps FF
+shortest low phase at the registers, func_A    400 ps     402.0 ps SS, 401.6 ps TT, 402.2 ps FF
+select output, func_A, SS                      400 ps     406.8 ps high, 405.7 ps low
+shortest phase, func_B                         400 ps     500.7 ps
+insertion, func_A                              350 ps     351.5 ps (``u_oeq.line[3][16]``), a miss
+insertion, func_B                              350 ps     354.1 ps, a miss
+skew within CLK_A (10,909 pins)                80 ps      74.0 ps
+mode difference at 167 port registers          25 ps      2.5 ps
+=============================================  =========  ===============================================
+
+``clock duty: every phase of the muxed clock is at least 400.0 ps``, and
+``clock report: 2 misses``. The duty cycle is met in both modes and at every
+corner, with 1.6 ps to spare. The insertion delay now misses by 1.5 ps in
+func_A and 4.1 ps in func_B, at the gated registers of the equalizer's delay
+line, whose clock gate now has its own buffer.
 
 Not checked or left open
 ------------------------
 
-- No routed figure of run 13 is recorded here: routing, the ECO, the views and
-  the sign-off of run 13 had not ended when this record was written, so the
-  duty cycle, the insertion delay and the slack of the routed block are open.
-- The placed estimates give the high phase 0.5 to 1.3 ps of margin, and the
-  routed figures may differ by about that much.
+- Run 13 has no sign-off run, no flow timing report after the ECO's route, no
+  SDF switch simulation and no own checks besides the two above; its views
+  were being written when this record was closed. Its slack after the ECO is
+  therefore not known.
+- The insertion delay misses the 350 ps limit. The clock gates' buffers add
+  about 15 ps to the gated branches, and the tree stage's balancing moved
+  fewer late gates up. Recovering it (a shorter gated branch, or moving the
+  gate's buffer into the balancing as its first delay step) needs another run.
+- The duty-cycle margin is 1.6 ps at worst.
 - Placement at 12 threads gave a different tree from the trials at 4 and 7
   threads, with 5.7 ps more insertion at the tree stage.

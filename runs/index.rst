@@ -162,11 +162,11 @@ record below the table.
      - 86,181 cells, SLVT 2.9%, 55.8%
    * - 13 :doc:`duty_cycle`
      - c2ad115, 2fbf417
-     - tree stage (routing under way when recorded)
-     - −14.3 (tree stage, placement parasitics)
+     - ECO route and views; no sign-off
+     - +11.5 (ECO, before its route)
      - n/a
      - n/a
-     - +3.0 (tree stage)
-     - n/a
-     - n/a
+     - −11.6 before the ECO's repair
+     - 0
+     - 0
      - n/a

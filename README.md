@@ -2,7 +2,7 @@
 
 `hic` removes the second or third harmonic of the LTE uplink from the NR downlink samples of a dual-connectivity handset transceiver. The feedback receiver's capture of the PA output is equalized by an adaptive 8-tap FIR, stored in a 2,048-sample history, aligned to the RX stream by a coarse delay, a 4-tap fractional-delay interpolator and a complex gain, raised to its square and cube, shifted to the receive carrier by two table NCOs and filtered by an adaptive canceller with 6 taps per term. The estimate is subtracted from each RX sample. One LMS engine adapts both FIRs, and a calibration loop retunes the alignment from two capture memories.
 
-The block is implemented flat in ASAP7 at 1,228.8 MHz (mode A), with mode B (983.04 MHz) and scan shift on the same layout. It holds about 80,000 synthesized cells and six `fakeram_256x64` macros. Run 12 (`runs/closing.rst`), `make signoff` on commit d613b7e from an empty build folder, is signed off in func_A, func_B and scan_shift: `signoff run signoff/hic.toml --record` on its build gives SIGNOFF PASS (figures in `runs/signoff.csv`), and the project's clock report, routed-netlist scan shift, reset and switch runs pass. `signoff run --release` on the same build also passes. One requirement was missed there: with the routed delays the muxed core clock had phases shorter than 400 ps. The clock select and the upper clock tree have changed since (commits 7e484ee to 2fbf417, `runs/duty_cycle.rst`), and on the placed tree of run 13 every phase is estimated at 400.5 ps or more. Run 13 is not routed or signed off yet, so the flow at the head of main is not signed off, and release 1.0 is held (`doc/release.rst`).
+The block is implemented flat in ASAP7 at 1,228.8 MHz (mode A), with mode B (983.04 MHz) and scan shift on the same layout. It holds about 80,000 synthesized cells and six `fakeram_256x64` macros. Run 12 (`runs/closing.rst`), `make signoff` on commit d613b7e from an empty build folder, is signed off in func_A, func_B and scan_shift: `signoff run signoff/hic.toml --record` on its build gives SIGNOFF PASS (figures in `runs/signoff.csv`), and the project's clock report, routed-netlist scan shift, reset and switch runs pass. `signoff run --release` on the same build also passes. One requirement was missed there: with the routed delays the muxed core clock had phases shorter than 400 ps. The clock select and the upper clock tree have changed since (commits 7e484ee to 2fbf417, `runs/duty_cycle.rst`), and on run 13's routed database every phase of the muxed clock is at least 401.6 ps. That run misses the 350 ps insertion limit by 1.5 ps (func_A) and 4.1 ps (func_B) and has no sign-off run, so the flow at the head of main is not signed off, and release 1.0 is held (`doc/release.rst`).
 
 ![Routed layout of hic](doc/images/hic_layout.png)
 
@@ -22,10 +22,10 @@ Figures name the run that made them. Timing is at SS (0.63 V, 100 C) with 5% OCV
 | Throughput, mode B | 8 cycles a sample | 8.00 | bench `mode_b` |
 | RX in to RX out latency | 5 cycles | 4 | bench `workload` |
 | Coefficient step in use | 7 cycles after the residual | 4: residual in s+3, step held in s+7 and read by every later product (checked in the 11 runs of `hic_step_tb`, bit-exact at slot spacings 5 to 8) | function checks of the bus-reset RTL |
-| Clock insertion delay | 350 ps | 347.5 ps func_A, 345.8 ps func_B (routed, extracted) | run 12, `make clock-report` |
+| Clock insertion delay | 350 ps | 347.5 ps func_A, 345.8 ps func_B (routed, extracted); run 13: 351.5 ps and 354.1 ps, a miss | run 12 and run 13, `make clock-report` |
 | Skew within the core clock | 80 ps | 62.1 ps (run 10: 81.3 ps) | run 12, `make clock-report` |
 | Mode difference at port registers | 25 ps | 1.7 ps | run 12, `make clock-report` |
-| Shortest phase of the muxed clock, A to B to A | 400 ps | 406 ps with zero-delay cell models (the ideal half period of CLK_A); with the routed delays of run 12 the low phase of CLK_A is 366.9 ps at the sinks at SS in STA and 376.2 ps in the SDF simulation, a miss; on run 13's placed tree (new select and tree) estimated at 400.5 ps high and 404.8 ps low at worst over SS, TT and FF, not yet routed | `make sim-clock-switch`; run 12, `make clock-duty`, `make sim-clock-switch-sdf`; run 13 tree stage (`runs/duty_cycle.rst`) |
+| Shortest phase of the muxed clock, A to B to A | 400 ps | 406 ps with zero-delay cell models (the ideal half period of CLK_A); with the routed delays of run 12 the low phase of CLK_A is 366.9 ps at the sinks at SS in STA and 376.2 ps in the SDF simulation, a miss; run 13 (new select and tree), routed and extracted: 401.7 ps high and 401.6 ps low at worst over SS, TT and FF, met (no SDF simulation yet) | `make sim-clock-switch`; run 12, `make clock-duty`, `make sim-clock-switch-sdf`; run 13, `scripts/clock_duty.tcl` (`runs/duty_cycle.rst`) |
 | SLVT share | 32% of cells | 2.9% (2,516 of 86,181) | run 12, `make check-routed` |
 | Outline | aspect ≤ 1.4, 54% utilization | core 192.402 x 160.38 um, aspect 1.20; 55.8% routed (cells, taps and macros, without fillers) | run 12 |
 | Routing | no violation, signals on M1 to M7 | 0 router violations; sign-off routing and DRC pass (68 of 340 windows) | run 12 |
@@ -42,10 +42,11 @@ Closed: the specification and interface, the review table, the bit-exact model a
 
 Open:
 
-- The duty cycle of the muxed core clock. Run 12 read the low phase of CLK_A at 366.9 ps at the sinks at SS. The select is now two `NAND` stages, the upper tree carries the clock inverted between an inverting pair, and each clock gate has a buffer of its own (`runs/duty_cycle.rst`). On run 13's placed tree the phases are estimated at 400.5 ps or more at every corner, with little margin. Run 13's routed figures, its clock report and its sign-off are not yet in, so the fix is not shown on a routed database, and release 1.0 waits for it.
+- The duty cycle of the muxed core clock. Run 12 read the low phase of CLK_A at 366.9 ps at the sinks at SS. The select is now two `NAND` stages, the upper tree carries the clock inverted between an inverting pair, and each clock gate has a buffer of its own (`runs/duty_cycle.rst`). On run 13's routed database every phase is at least 401.6 ps at SS, TT and FF, so the duty cycle is met there, by 1.6 ps. Run 13 has no sign-off run and no SDF switch simulation yet.
+- The insertion delay of run 13: 351.5 ps in func_A and 354.1 ps in func_B against 350 ps, at the gated registers whose clock gate now has a buffer of its own. Release 1.0 waits for this and for run 13's sign-off.
 - The flow at the head of main (from commit 7e484ee) differs from run 12's in the clock select, the tree stage and the constraints' case-analysis pins. The committed views and `runs/signoff.csv` are still run 12's, so a whole sign-off of the head fails `rebuilt` and `record` until run 13 is recorded.
 - The ECO routes every net again along its guides, since routing only the changed nets left markers standing on this block (`runs/closing.rst`).
-- Insertion is 347.5 ps of 350 ps and hold +3.2 ps at FF in run 12; on run 13's placed tree insertion is estimated at 353.0 ps at SS (run 12's flow read 354.9 ps at that stage and 347.5 ps routed).
+- Hold was +3.2 ps at FF in run 12; run 13's slack after the ECO's route is not reported yet.
 
 RTL is frozen since commit e0f62e3: a later RTL change needs a reason from a report, a review or a failing test. Two have been made since. The first is for a protocol reading: the AHB-Lite protocol specification requires every slave to keep HREADYOUT high during reset, and the slave could hold `hreadyout` low in the first HCLK cycle of `hresetn` for a transfer taken just before it (commit 1693ef0). The second, the core clock select (commits 7e484ee and c2ad115), answers a report: `make clock-duty` on run 12 read phases of the muxed clock under 400 ps. The outline is fixed at a core of 192.402 x 160.38 um (die 196.722 x 164.70 um, aspect 1.20), from 54% utilization of the synthesized logic, the macros and the repair allowance.
 

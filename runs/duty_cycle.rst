@@ -84,6 +84,8 @@ route         0 violations                                                 2,051
 ECO shift     350 new or resized cells                                     121 s, 3.5 GB
 ECO main      27 cells; before it setup +11.5 ps, hold -11.6 ps; 85,565    2,279 s, 35.2 GB
               nets routed, 0 violations
+views         LEF, netlists, 9 Liberty views, 9 stand-alone SDC            374 s for the
+                                                                           Liberty views
 ============  ==========================================================  ==============
 
 On the routed, extracted database (``scripts/clock_duty.tcl`` and
@@ -111,10 +113,13 @@ line, whose clock gate now has its own buffer.
 Not checked or left open
 ------------------------
 
-- Run 13 has no sign-off run, no flow timing report after the ECO's route, no
-  SDF switch simulation and no own checks besides the two above; its views
-  were being written when this record was closed. Its slack after the ECO is
-  therefore not known.
+- Run 13 has no whole sign-off run. ``signoff run signoff/hic.toml -j 12
+  --only slack,clocks,electrical,sdc,constrained,exceptions,equiv,gatesim`` on
+  its build (commit 2fbf417) passed all eight: setup +12.7 ps in func_A,
+  +135.2 ps in func_B and +194.4 ps in scan_shift at SS, hold +2.3 ps at FF in
+  every mode. Routing, DRC, LVS, IR, power, the function checks, ``rebuilt``
+  and ``record`` were not run on it, nor the SDF switch simulation and the
+  project's other own checks.
 - The insertion delay misses the 350 ps limit. The clock gates' buffers add
   about 15 ps to the gated branches, and the tree stage's balancing moved
   fewer late gates up. Recovering it (a shorter gated branch, or moving the

@@ -162,11 +162,11 @@ record below the table.
      - 86,181 cells, SLVT 2.9%, 55.8%
    * - 13 :doc:`duty_cycle`
      - c2ad115, 2fbf417
-     - ECO route and views; no sign-off
-     - +11.5 (ECO, before its route)
-     - n/a
-     - n/a
-     - −11.6 before the ECO's repair
+     - views; sign-off of timing only
+     - +12.7 (sign-off)
+     - 0.0
+     - +135.2 (sign-off)
+     - +2.3 (all modes, sign-off)
      - 0
      - 0
      - n/a

@@ -2,7 +2,7 @@
 
 `hic` removes the second or third harmonic of the LTE uplink from the NR downlink samples of a dual-connectivity handset transceiver. The feedback receiver's capture of the PA output is equalized by an adaptive 8-tap FIR, stored in a 2,048-sample history, aligned to the RX stream by a coarse delay, a 4-tap fractional-delay interpolator and a complex gain, raised to its square and cube, shifted to the receive carrier by two table NCOs and filtered by an adaptive canceller with 6 taps per term. The estimate is subtracted from each RX sample. One LMS engine adapts both FIRs, and a calibration loop retunes the alignment from two capture memories.
 
-The block is implemented flat in ASAP7 at 1,228.8 MHz (mode A), with mode B (983.04 MHz) and scan shift on the same layout. It holds about 80,000 synthesized cells and six `fakeram_256x64` macros. Run 12 (`runs/closing.rst`), `make signoff` on commit d613b7e from an empty build folder, is signed off in func_A, func_B and scan_shift: `signoff run signoff/hic.toml --record` on its build gives SIGNOFF PASS (figures in `runs/signoff.csv`), and the project's clock report, routed-netlist scan shift, reset and switch runs pass. `signoff run --release` on the same build also passes. One requirement was missed there: with the routed delays the muxed core clock had phases shorter than 400 ps. The clock select and the upper clock tree have changed since (commits 7e484ee to 2fbf417, `runs/duty_cycle.rst`), and on run 13's routed database every phase of the muxed clock is at least 401.6 ps. That run misses the 350 ps insertion limit by 1.5 ps (func_A) and 4.1 ps (func_B) and has no sign-off run, so the flow at the head of main is not signed off, and release 1.0 is held (`doc/release.rst`).
+The block is implemented flat in ASAP7 at 1,228.8 MHz (mode A), with mode B (983.04 MHz) and scan shift on the same layout. It holds about 80,000 synthesized cells and six `fakeram_256x64` macros. Run 12 (`runs/closing.rst`), `make signoff` on commit d613b7e from an empty build folder, is signed off in func_A, func_B and scan_shift: `signoff run signoff/hic.toml --record` on its build gives SIGNOFF PASS (figures in `runs/signoff.csv`), and the project's clock report, routed-netlist scan shift, reset and switch runs pass. `signoff run --release` on the same build also passes. One requirement was missed there: with the routed delays the muxed core clock had phases shorter than 400 ps. The clock select and the upper clock tree have changed since (commits 7e484ee to 2fbf417, `runs/duty_cycle.rst`), and on run 13's routed database every phase of the muxed clock is at least 401.6 ps. That run misses the 350 ps insertion limit by 1.5 ps (func_A) and 4.1 ps (func_B); a partial sign-off of it passes timing (setup +12.7 ps, hold +2.3 ps), but it has no whole sign-off run, so the flow at the head of main is not signed off, and release 1.0 is held (`doc/release.rst`).
 
 ![Routed layout of hic](doc/images/hic_layout.png)
 
@@ -46,7 +46,7 @@ Open:
 - The insertion delay of run 13: 351.5 ps in func_A and 354.1 ps in func_B against 350 ps, at the gated registers whose clock gate now has a buffer of its own. Release 1.0 waits for this and for run 13's sign-off.
 - The flow at the head of main (from commit 7e484ee) differs from run 12's in the clock select, the tree stage and the constraints' case-analysis pins. The committed views and `runs/signoff.csv` are still run 12's, so a whole sign-off of the head fails `rebuilt` and `record` until run 13 is recorded.
 - The ECO routes every net again along its guides, since routing only the changed nets left markers standing on this block (`runs/closing.rst`).
-- Hold was +3.2 ps at FF in run 12; run 13's slack after the ECO's route is not reported yet.
+- Hold was +3.2 ps at FF in run 12 and +2.3 ps in run 13 (partial sign-off: slack, clocks, electrical, sdc, constrained, exceptions, equiv and gatesim only).
 
 RTL is frozen since commit e0f62e3: a later RTL change needs a reason from a report, a review or a failing test. Two have been made since. The first is for a protocol reading: the AHB-Lite protocol specification requires every slave to keep HREADYOUT high during reset, and the slave could hold `hreadyout` low in the first HCLK cycle of `hresetn` for a transfer taken just before it (commit 1693ef0). The second, the core clock select (commits 7e484ee and c2ad115), answers a report: `make clock-duty` on run 12 read phases of the muxed clock under 400 ps. The outline is fixed at a core of 192.402 x 160.38 um (die 196.722 x 164.70 um, aspect 1.20), from 54% utilization of the synthesized logic, the macros and the repair allowance.
 

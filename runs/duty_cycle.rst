@@ -84,8 +84,7 @@ route         0 violations                                                 2,051
 ECO shift     350 new or resized cells                                     121 s, 3.5 GB
 ECO main      27 cells; before it setup +11.5 ps, hold -11.6 ps; 85,565    2,279 s, 35.2 GB
               nets routed, 0 violations
-views         LEF, netlists, 9 Liberty views, 9 stand-alone SDC            374 s for the
-                                                                           Liberty views
+views         LEF, netlists, 9 Liberty views, 9 stand-alone SDC            built
 ============  ==========================================================  ==============
 
 On the routed, extracted database (``scripts/clock_duty.tcl`` and

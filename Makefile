@@ -8,7 +8,9 @@ BUILD_DIR := build/hic
 SDC := constraints/hic_flow.sdc
 MODES := func_A func_B scan_shift
 CLOCK_PERIOD_PS := 813.8
-THREADS := 8
+# runs repeat exactly only at one thread count: placement and repair at 12 threads differ from those at 4,
+# 7 or 8. the releases are built at this count.
+THREADS := 12
 YOSYS_THREADS := 4
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 # the outline, in um, fixed at RTL freeze: 54% utilization of the synthesized logic after scan, the six

@@ -304,15 +304,34 @@ dict for {name net} $sram_clocks {
   incr sram_index
 }
 
+# distance from a point to the nearest pin of a net, in database units
+proc net_distance {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
 set balance_radius 30.0
 set distance_weight 0.5
 set balance_tolerance 7.0
 set sram_buffer_delay 25.0
 set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
 set delay_step 15.0
+set clock_gate_inverter INVx2_ASAP7_75t_SL
 set delay_index 0
 set delays {}
-for {set pass 1} {$pass <= 3} {incr pass} {
+set balance_passes 3
+for {set pass 1} {$pass <= $balance_passes + 1} {incr pass} {
+  # the pass after the last one only reads the result
+  set checking [expr {$pass > $balance_passes}]
+  set latest 0.0
+  set late_now {}
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 
@@ -336,6 +355,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       lappend arrivals $arrival
     }
   }
+  set latest [tcl::mathfunc::max {*}$arrivals]
   set early [tcl::mathfunc::min {*}$arrivals]
   set late [tcl::mathfunc::max {*}$arrivals]
   set target [expr {($early + $late) / 2.0}]
@@ -348,6 +368,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set driver [driver_of $net]
     if {$driver eq "" || ![string match clkbuf* [$driver getName]]} continue
     if {[tree_source $net] ne $core_source} continue
+    # the register tree only, in phase: a load on the gates' tree would move every gate on that net
+    if {[drives_gates $driver]} continue
+    set inversions [net_inversions $net]
+    if {$inversions eq "" || $inversions % 2} continue
     set arrival [core_arrival [$driver findITerm Y]]
     if {$arrival eq ""} continue
     lassign [$driver getLocation] x y
@@ -383,7 +407,11 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set below [expr {([tcl::mathfunc::min {*}$sinks] + [tcl::mathfunc::max {*}$sinks]) / 2.0 - $here}]
     set error [expr {$here + $below - $target}]
     lappend errors [format "%.1f" $error]
-    if {abs($error) < $balance_tolerance} continue
+    set latest [expr {max($latest, [tcl::mathfunc::max {*}$sinks])}]
+    if {$error > $balance_tolerance && [string match ICG* [[[$output getInst] getMaster] getName]]} {
+      lappend late_now [list $pin $output $error]
+    }
+    if {$checking || abs($error) < $balance_tolerance} continue
     if {[[$pin getInst] getName] in $sram_buffers} {
       lappend plans [list $pin $output [expr {[core_arrival [[driver_of [$pin getNet]] findITerm Y]] - $error}]]
       continue
@@ -454,7 +482,108 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     dict set taken [$best getName] 1
     $pin connect $best
   }
-  utl::info FLW 65 "pass $pass: errors before the move, ps: [join $errors]"
+  if {$checking} {
+    utl::info FLW 65 "result: errors, ps: [join $errors]"
+    utl::info FLW 71 [format "result: latest core clock pin at %.1f ps, SS, placement estimate" $latest]
+    set late_gates $late_now
+  } else {
+    utl::info FLW 65 "pass $pass: errors before the move, ps: [join $errors]"
+  }
+}
+
+# late gates onto the register tree, behind an inverter
+# a gate still late by more than three times the tolerance after the balancing, on a net of the clock
+# gates' tree, moves to the nearest register tree net within reach that carries the clock inverted (the nets
+# above the register tree's inverters), and its driver becomes an inverter. the clock gates' tree spreads
+# each of its nets over half the core: the equalizer's delay line gate, 107 um from its inverter, had
+# its clock 60 ps after that inverter's output, and its 290 registers came 29 ps after the target and
+# set the insertion delay (run 13). hung on the net above the clock gates' tree's own inverters, such
+# gates slowed that whole tree by 20 ps and took 4 ps off the shortest high phase (trial). delay buffers
+# between the driver and the gate then bring each moved gate back to the target, in two rounds; ahead
+# of the driver, where the clock is inverted, they took 4 ps off the high phase of its registers (trial).
+set gate_driver_inverter [[ord::get_db] findMaster $clock_gate_inverter]
+set move_radius 40.0
+set inverted_nets {}
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match clkbuf* [$driver getName]]} continue
+  if {[tree_source $net] ne $core_source} continue
+  if {[drives_gates $driver]} continue
+  set inversions [net_inversions $net]
+  if {$inversions eq "" || $inversions % 2 != 1} continue
+  lappend inverted_nets $net
+}
+set moved_up {}
+set after_driver {}
+foreach entry $late_gates {
+  lassign $entry pin output error
+  if {$error < 3 * $balance_tolerance} continue
+  set gate_driver [$pin getInst]
+  set driver [driver_of [$pin getNet]]
+  if {$driver eq "" || ![string match clkbuf* [$driver getName]] || ![drives_gates $driver]} continue
+  if {![string match BUF* [[$gate_driver getMaster] getName]]} continue
+  lassign [$gate_driver getLocation] pin_x pin_y
+  set best ""
+  foreach net $inverted_nets {
+    set distance [expr {double([net_distance $net $pin_x $pin_y]) / $dbu}]
+    if {$distance <= $move_radius && ($best eq "" || $distance < $best_distance)} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::info FLW 76 [format "%s: %.1f ps late, no register tree net carrying the clock inverted within %.0f um" \
+      [[$output getInst] getName] $error $move_radius]
+    continue
+  }
+  $gate_driver swapMaster $gate_driver_inverter
+  $pin connect $best
+  lappend moved_up [list $pin $output]
+  utl::info FLW 76 [format "%s: %s, %.1f ps late, now an inverter on %s, %.1f um away" [[$output getInst] getName] \
+    [$gate_driver getName] $error [$best getName] $best_distance]
+}
+for {set round 1} {$round <= 3 && [llength $moved_up]} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  foreach entry $moved_up {
+    lassign $entry pin output
+    set sinks {}
+    foreach sink [tree_sinks [$output getNet]] {
+      set arrival [core_arrival $sink]
+      if {$arrival ne ""} {
+        lappend sinks $arrival
+      }
+    }
+    set error [expr {([tcl::mathfunc::min {*}$sinks] + [tcl::mathfunc::max {*}$sinks]) / 2.0 - $target}]
+    set gate [[$pin getInst] getName]
+    utl::info FLW 77 [format "round %d: %s %.1f ps off the target, latest sink %.1f ps" $round \
+      [[$output getInst] getName] $error [tcl::mathfunc::max {*}$sinks]]
+    # the last round only reads the result
+    if {$round == 3} continue
+    set count [expr {round(-$error / $delay_step)}]
+    set clock_pin [[$output getInst] findITerm CLK]
+    for {set step 0} {$step < $count} {incr step} {
+      set delay [odb::dbInst_create $block $delay_master "clock_delay_[incr delay_index]"]
+      set delay_net [odb::dbNet_create $block "clock_delay_net_$delay_index"]
+      $delay_net setSigType CLOCK
+      [$delay findITerm A] connect [$clock_pin getNet]
+      [$delay findITerm Y] connect $delay_net
+      $clock_pin connect $delay_net
+      lassign [[$pin getInst] getLocation] x y
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      dict lappend after_driver $gate $delay
+    }
+    for {set step 0} {$step < -$count} {incr step} {
+      if {![dict exists $after_driver $gate] || [llength [dict get $after_driver $gate]] == 0} break
+      set delay [lindex [dict get $after_driver $gate] end]
+      dict set after_driver $gate [lrange [dict get $after_driver $gate] 0 end-1]
+      set delay_net [$clock_pin getNet]
+      $clock_pin connect [[$delay findITerm A] getNet]
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_net
+    }
+  }
 }
 
 # the clock gates' own tree, now without loads

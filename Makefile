@@ -167,7 +167,7 @@ view-checksums: $(BUILD_DIR)/views.done
 	@cd $(BUILD_DIR)/views && sha256sum $(LARGE_VIEWS)
 
 # the project's own checks run after sign-off, whatever its verdict, and any failure fails the target
-OWN_CHECKS := clock-report check-routed sim-scan-shift-routed sim-four-state sim-clock-switch
+OWN_CHECKS := clock-report clock-duty check-routed sim-scan-shift-routed sim-four-state sim-clock-switch
 # SIGNOFF_FLAGS passes --record to the whole run once the views are committed
 SIGNOFF_FLAGS ?=
 signoff: route finish views

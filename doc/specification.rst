@@ -503,3 +503,12 @@ tree builder's own root buffer, which stood right ahead of the register tree's
 first buffer, is removed. Each clock gate is driven by a ``BUFx2`` of its own
 beside it. A gate on a long tree net saw edges of about 110 ps, and its falling
 output then came up to 12 ps later than its rising one.
+
+The clock gates hang on a tree of their own, which the tree stage balances
+against the registers' middle arrival by delay buffers and by moving gates up
+their tree. A gate that stays more than 21 ps late, and cannot move up across
+that tree's inverters, takes the nearest register tree net within 40 um that
+carries the clock inverted, behind an ``INVx2`` as its driver, and delay
+buffers between that driver and the gate bring it to the target. The
+equalizer's delay line gate, with 290 registers spread over 73 x 46 um, is one
+of them.

@@ -404,8 +404,10 @@ and the mutant stays a survivor.
 Checks of the layout outside the sign-off command
 -------------------------------------------------
 
-``make signoff`` runs these after ``signoff run``; each exits non-zero on a
-miss, and each was seen to fail on a bad input.
+``make signoff`` runs these after ``signoff run``, all but ``make
+sim-clock-switch-sdf``, which runs on its own (``make clock-duty`` joined them
+after run 13); each exits non-zero on a miss, and
+each was seen to fail on a bad input.
 
 * ``make clock-report`` (``scripts/clock_report.tcl``): on the routed database
   with its OpenRCX parasitics, one session per functional mode at SS, the late

@@ -56,7 +56,7 @@ Required tools: the `signoff` command (the project's sign-off), Yosys with `read
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the model's self-test, regenerates the cases and tables and checks them against the committed ones, runs `signoff run signoff/hic.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check, `signoff run signoff/hic.toml --early build/hic/place.odb` and the three simulations below, and ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds every stage from the checkout to the GDS and the hand-off views, runs `signoff run signoff/hic.toml` whole, and then the project's own checks (`clock-report`, `check-routed`, `sim-scan-shift-routed`, `sim-four-state`, `sim-clock-switch`); it fails when any of them fails. On this machine at 8 threads, run 12 took 3 h 15 min in one piece (33.2 GB peak): 81 minutes from synthesis to the routed database (51 of them in detailed route), 66 minutes for the ECO with its full route, 14 for the views, 25 for the sign-off run and 6 for the own checks.
+`make signoff` rebuilds every stage from the checkout to the GDS and the hand-off views, runs `signoff run signoff/hic.toml` whole, and then the project's own checks (`clock-report`, `clock-duty`, `check-routed`, `sim-scan-shift-routed`, `sim-four-state`, `sim-clock-switch`); it fails when any of them fails. The Makefile pins 12 threads (`THREADS`), since placement and repair repeat exactly only at one thread count. On this machine at 8 threads, run 12 took 3 h 15 min in one piece (33.2 GB peak): 81 minutes from synthesis to the routed database (51 of them in detailed route), 66 minutes for the ECO with its full route, 14 for the views, 25 for the sign-off run and 6 for the own checks.
 
 | Target | What it does |
 |---|---|

@@ -7,8 +7,8 @@ shape in um from the die origin. The die is 196.722 x 164.700 um. The supply
 pins VDD and VSS are straps on M9 across the whole die and are not listed.
 
 The table is written by ``make pin-order`` (``scripts/pin_order.tcl``) from the
-routed DEF of run 12, the routed database of make signoff on commit d613b7e, and
-is not edited by hand. The script fails when a pin is not on the edge that the
+routed DEF of run 14 (make views at commit cbf0b5c, 12 threads), and is not
+edited by hand. The script fails when a pin is not on the edge that the
 floorplan of the specification gives its group:
 
 ==========================  =====  ================================

@@ -12,13 +12,15 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_propagated_clock [all_clocks]
 
 # mode
-set core_select [get_full_name [get_cells -filter "ref_name =~ AO222*" *u_select]]
+# the select: a NAND2 on each clock (enable on B), and the NAND3 that joins them
+set core_select_a [get_full_name [get_cells -filter "ref_name =~ NAND2*" *u_clock_mux*u_select_a]]
+set core_select_b [get_full_name [get_cells -filter "ref_name =~ NAND2*" *u_clock_mux*u_select_b]]
 # functional mode: scan muxes and clock-gate test pins off
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 # mode A: the core clock select passes clk_a only
-set_case_analysis 1 [get_pins $core_select/A1]
-set_case_analysis 0 [get_pins $core_select/B1]
+set_case_analysis 1 [get_pins $core_select_a/B]
+set_case_analysis 0 [get_pins $core_select_b/B]
 
 # drivers and loads
 # a timing view for the chip level is written without the driving cell, which would otherwise count in
@@ -38,31 +40,31 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram_256x64]
 
 # observation stream
-# CLK_A delays count from u_canceller.g_level1[1].sum_odd[3]$_DFF_P_/CLK, reached 175.541 ps early and 204.662 ps late at FF
-set_input_delay -clock CLK_A -max 570.662 [get_ports {obs_tdata* obs_tvalid}]
-set_input_delay -clock CLK_A -min 175.541 [get_ports {obs_tdata* obs_tvalid}]
-set_output_delay -clock CLK_A -max 161.338 [get_ports obs_tready]
-set_output_delay -clock CLK_A -min -175.541 [get_ports obs_tready]
+# CLK_A delays count from u_basis.u_mult2.sum_stage[3]$_DFF_P_/CLK, reached 162.968 ps early and 197.707 ps late at FF
+set_input_delay -clock CLK_A -max 563.707 [get_ports {obs_tdata* obs_tvalid}]
+set_input_delay -clock CLK_A -min 162.968 [get_ports {obs_tdata* obs_tvalid}]
+set_output_delay -clock CLK_A -max 168.293 [get_ports obs_tready]
+set_output_delay -clock CLK_A -min -162.968 [get_ports obs_tready]
 
 # rx input stream
-set_input_delay -clock CLK_A -max 530.662 [get_ports {rxi_tdata* rxi_tvalid}]
-set_input_delay -clock CLK_A -min 175.541 [get_ports {rxi_tdata* rxi_tvalid}]
-set_output_delay -clock CLK_A -max 121.338 [get_ports rxi_tready]
-set_output_delay -clock CLK_A -min -175.541 [get_ports rxi_tready]
+set_input_delay -clock CLK_A -max 523.707 [get_ports {rxi_tdata* rxi_tvalid}]
+set_input_delay -clock CLK_A -min 162.968 [get_ports {rxi_tdata* rxi_tvalid}]
+set_output_delay -clock CLK_A -max 128.293 [get_ports rxi_tready]
+set_output_delay -clock CLK_A -min -162.968 [get_ports rxi_tready]
 
 # rx output stream
-set_output_delay -clock CLK_A -max 202.338 [get_ports {rxo_tdata* rxo_tvalid}]
-set_output_delay -clock CLK_A -min -175.541 [get_ports {rxo_tdata* rxo_tvalid}]
-set_input_delay -clock CLK_A -max 611.662 [get_ports rxo_tready]
-set_input_delay -clock CLK_A -min 175.541 [get_ports rxo_tready]
+set_output_delay -clock CLK_A -max 209.293 [get_ports {rxo_tdata* rxo_tvalid}]
+set_output_delay -clock CLK_A -min -162.968 [get_ports {rxo_tdata* rxo_tvalid}]
+set_input_delay -clock CLK_A -max 604.707 [get_ports rxo_tready]
+set_input_delay -clock CLK_A -min 162.968 [get_ports rxo_tready]
 
 # ahb-lite
-# HCLK delays count from u_ahb_reset.release_chain[0]$_DFF_PN0_/CLK, reached 55.114 ps early and 65.661 ps late at FF
+# HCLK delays count from u_bridge.held_data[17]$_DFFE_PP_/CLK, reached 55.245 ps early and 65.707 ps late at FF
 set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn}]
-set_input_delay -clock HCLK -max 2565.661 $bus_inputs
-set_input_delay -clock HCLK -min 55.114 $bus_inputs
-set_output_delay -clock HCLK -max 2434.339 [get_ports {hrdata* hreadyout hresp}]
-set_output_delay -clock HCLK -min -55.114 [get_ports {hrdata* hreadyout hresp}]
+set_input_delay -clock HCLK -max 2565.707 $bus_inputs
+set_input_delay -clock HCLK -min 55.245 $bus_inputs
+set_output_delay -clock HCLK -max 2434.293 [get_ports {hrdata* hreadyout hresp}]
+set_output_delay -clock HCLK -min -55.245 [get_ports {hrdata* hreadyout hresp}]
 
 # scan ports
 # the tester's 4 ns budget holds in this mode too. scan_in[15] heads the HCLK chain and is timed against
@@ -74,12 +76,12 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
 }
 set scan_inputs [get_ports [concat $core_scan_inputs scan_en scan_mode scan_clk]]
-set_input_delay -clock CLK_A -max 4204.662 $scan_inputs
-set_input_delay -clock CLK_A -min 175.541 $scan_inputs
-set_input_delay -clock HCLK -max 4065.661 [get_ports {scan_in[15]}]
-set_input_delay -clock HCLK -min 55.114 [get_ports {scan_in[15]}]
-set_output_delay -clock CLK_A -max 3795.338 [get_ports scan_out*]
-set_output_delay -clock CLK_A -min -175.541 [get_ports scan_out*]
+set_input_delay -clock CLK_A -max 4197.707 $scan_inputs
+set_input_delay -clock CLK_A -min 162.968 $scan_inputs
+set_input_delay -clock HCLK -max 4065.707 [get_ports {scan_in[15]}]
+set_input_delay -clock HCLK -min 55.245 [get_ports {scan_in[15]}]
+set_output_delay -clock CLK_A -max 3802.293 [get_ports scan_out*]
+set_output_delay -clock CLK_A -min -162.968 [get_ports scan_out*]
 set_false_path -setup -from [get_ports $core_scan_inputs] -to [get_clocks CLK_A]
 
 # asynchronous inputs

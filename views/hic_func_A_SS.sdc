@@ -12,13 +12,15 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_propagated_clock [all_clocks]
 
 # mode
-set core_select [get_full_name [get_cells -filter "ref_name =~ AO222*" *u_select]]
+# the select: a NAND2 on each clock (enable on B), and the NAND3 that joins them
+set core_select_a [get_full_name [get_cells -filter "ref_name =~ NAND2*" *u_clock_mux*u_select_a]]
+set core_select_b [get_full_name [get_cells -filter "ref_name =~ NAND2*" *u_clock_mux*u_select_b]]
 # functional mode: scan muxes and clock-gate test pins off
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 # mode A: the core clock select passes clk_a only
-set_case_analysis 1 [get_pins $core_select/A1]
-set_case_analysis 0 [get_pins $core_select/B1]
+set_case_analysis 1 [get_pins $core_select_a/B]
+set_case_analysis 0 [get_pins $core_select_b/B]
 
 # drivers and loads
 # a timing view for the chip level is written without the driving cell, which would otherwise count in
@@ -38,31 +40,31 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram_256x64]
 
 # observation stream
-# CLK_A delays count from u_calib.u_capture0.read_data[50]$_DFF_P_/CLK, reached 256.937 ps early and 302.278 ps late at SS
-set_input_delay -clock CLK_A -max 668.278 [get_ports {obs_tdata* obs_tvalid}]
-set_input_delay -clock CLK_A -min 256.937 [get_ports {obs_tdata* obs_tvalid}]
-set_output_delay -clock CLK_A -max 63.722 [get_ports obs_tready]
-set_output_delay -clock CLK_A -min -256.937 [get_ports obs_tready]
+# CLK_A delays count from u_canceller.g_mac[9].u_mult.sum_stage[20]$_DFF_P_/CLK, reached 236.972 ps early and 290.046 ps late at SS
+set_input_delay -clock CLK_A -max 656.046 [get_ports {obs_tdata* obs_tvalid}]
+set_input_delay -clock CLK_A -min 236.972 [get_ports {obs_tdata* obs_tvalid}]
+set_output_delay -clock CLK_A -max 75.954 [get_ports obs_tready]
+set_output_delay -clock CLK_A -min -236.972 [get_ports obs_tready]
 
 # rx input stream
-set_input_delay -clock CLK_A -max 628.278 [get_ports {rxi_tdata* rxi_tvalid}]
-set_input_delay -clock CLK_A -min 256.937 [get_ports {rxi_tdata* rxi_tvalid}]
-set_output_delay -clock CLK_A -max 23.722 [get_ports rxi_tready]
-set_output_delay -clock CLK_A -min -256.937 [get_ports rxi_tready]
+set_input_delay -clock CLK_A -max 616.046 [get_ports {rxi_tdata* rxi_tvalid}]
+set_input_delay -clock CLK_A -min 236.972 [get_ports {rxi_tdata* rxi_tvalid}]
+set_output_delay -clock CLK_A -max 35.954 [get_ports rxi_tready]
+set_output_delay -clock CLK_A -min -236.972 [get_ports rxi_tready]
 
 # rx output stream
-set_output_delay -clock CLK_A -max 104.722 [get_ports {rxo_tdata* rxo_tvalid}]
-set_output_delay -clock CLK_A -min -256.937 [get_ports {rxo_tdata* rxo_tvalid}]
-set_input_delay -clock CLK_A -max 709.278 [get_ports rxo_tready]
-set_input_delay -clock CLK_A -min 256.937 [get_ports rxo_tready]
+set_output_delay -clock CLK_A -max 116.954 [get_ports {rxo_tdata* rxo_tvalid}]
+set_output_delay -clock CLK_A -min -236.972 [get_ports {rxo_tdata* rxo_tvalid}]
+set_input_delay -clock CLK_A -max 697.046 [get_ports rxo_tready]
+set_input_delay -clock CLK_A -min 236.972 [get_ports rxo_tready]
 
 # ahb-lite
-# HCLK delays count from u_bridge.held_address[5]$_DFFE_PP_/CLK, reached 84.414 ps early and 102.047 ps late at SS
+# HCLK delays count from u_bridge.held_data[5]$_DFFE_PP_/CLK, reached 85.209 ps early and 102.782 ps late at SS
 set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn}]
-set_input_delay -clock HCLK -max 2602.047 $bus_inputs
-set_input_delay -clock HCLK -min 84.414 $bus_inputs
-set_output_delay -clock HCLK -max 2397.953 [get_ports {hrdata* hreadyout hresp}]
-set_output_delay -clock HCLK -min -84.414 [get_ports {hrdata* hreadyout hresp}]
+set_input_delay -clock HCLK -max 2602.782 $bus_inputs
+set_input_delay -clock HCLK -min 85.209 $bus_inputs
+set_output_delay -clock HCLK -max 2397.218 [get_ports {hrdata* hreadyout hresp}]
+set_output_delay -clock HCLK -min -85.209 [get_ports {hrdata* hreadyout hresp}]
 
 # scan ports
 # the tester's 4 ns budget holds in this mode too. scan_in[15] heads the HCLK chain and is timed against
@@ -74,12 +76,12 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
 }
 set scan_inputs [get_ports [concat $core_scan_inputs scan_en scan_mode scan_clk]]
-set_input_delay -clock CLK_A -max 4302.278 $scan_inputs
-set_input_delay -clock CLK_A -min 256.937 $scan_inputs
-set_input_delay -clock HCLK -max 4102.047 [get_ports {scan_in[15]}]
-set_input_delay -clock HCLK -min 84.414 [get_ports {scan_in[15]}]
-set_output_delay -clock CLK_A -max 3697.722 [get_ports scan_out*]
-set_output_delay -clock CLK_A -min -256.937 [get_ports scan_out*]
+set_input_delay -clock CLK_A -max 4290.046 $scan_inputs
+set_input_delay -clock CLK_A -min 236.972 $scan_inputs
+set_input_delay -clock HCLK -max 4102.782 [get_ports {scan_in[15]}]
+set_input_delay -clock HCLK -min 85.209 [get_ports {scan_in[15]}]
+set_output_delay -clock CLK_A -max 3709.954 [get_ports scan_out*]
+set_output_delay -clock CLK_A -min -236.972 [get_ports scan_out*]
 set_false_path -setup -from [get_ports $core_scan_inputs] -to [get_clocks CLK_A]
 
 # asynchronous inputs

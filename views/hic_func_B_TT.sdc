@@ -12,13 +12,15 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_propagated_clock [all_clocks]
 
 # mode
-set core_select [get_full_name [get_cells -filter "ref_name =~ AO222*" *u_select]]
+# the select: a NAND2 on each clock (enable on B), and the NAND3 that joins them
+set core_select_a [get_full_name [get_cells -filter "ref_name =~ NAND2*" *u_clock_mux*u_select_a]]
+set core_select_b [get_full_name [get_cells -filter "ref_name =~ NAND2*" *u_clock_mux*u_select_b]]
 # functional mode: scan muxes and clock-gate test pins off
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 # mode B: the core clock select passes clk_b only
-set_case_analysis 0 [get_pins $core_select/A1]
-set_case_analysis 1 [get_pins $core_select/B1]
+set_case_analysis 0 [get_pins $core_select_a/B]
+set_case_analysis 1 [get_pins $core_select_b/B]
 
 # drivers and loads
 # a timing view for the chip level is written without the driving cell, which would otherwise count in
@@ -38,31 +40,31 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram_256x64]
 
 # observation stream
-# CLK_B delays count from u_canceller.g_mac[7].u_mult.carry_stage[27]$_DFF_P_/CLK, reached 202.537 ps early and 236.380 ps late at TT
-set_input_delay -clock CLK_B -max 694.380 [get_ports {obs_tdata* obs_tvalid}]
-set_input_delay -clock CLK_B -min 202.537 [get_ports {obs_tdata* obs_tvalid}]
-set_output_delay -clock CLK_B -max 221.620 [get_ports obs_tready]
-set_output_delay -clock CLK_B -min -202.537 [get_ports obs_tready]
+# CLK_B delays count from u_interp.z_real[0]$_DFFE_PP_/CLK, reached 191.236 ps early and 231.155 ps late at TT
+set_input_delay -clock CLK_B -max 689.155 [get_ports {obs_tdata* obs_tvalid}]
+set_input_delay -clock CLK_B -min 191.236 [get_ports {obs_tdata* obs_tvalid}]
+set_output_delay -clock CLK_B -max 226.845 [get_ports obs_tready]
+set_output_delay -clock CLK_B -min -191.236 [get_ports obs_tready]
 
 # rx input stream
-set_input_delay -clock CLK_B -max 643.380 [get_ports {rxi_tdata* rxi_tvalid}]
-set_input_delay -clock CLK_B -min 202.537 [get_ports {rxi_tdata* rxi_tvalid}]
-set_output_delay -clock CLK_B -max 170.620 [get_ports rxi_tready]
-set_output_delay -clock CLK_B -min -202.537 [get_ports rxi_tready]
+set_input_delay -clock CLK_B -max 638.155 [get_ports {rxi_tdata* rxi_tvalid}]
+set_input_delay -clock CLK_B -min 191.236 [get_ports {rxi_tdata* rxi_tvalid}]
+set_output_delay -clock CLK_B -max 175.845 [get_ports rxi_tready]
+set_output_delay -clock CLK_B -min -191.236 [get_ports rxi_tready]
 
 # rx output stream
-set_output_delay -clock CLK_B -max 272.620 [get_ports {rxo_tdata* rxo_tvalid}]
-set_output_delay -clock CLK_B -min -202.537 [get_ports {rxo_tdata* rxo_tvalid}]
-set_input_delay -clock CLK_B -max 745.380 [get_ports rxo_tready]
-set_input_delay -clock CLK_B -min 202.537 [get_ports rxo_tready]
+set_output_delay -clock CLK_B -max 277.845 [get_ports {rxo_tdata* rxo_tvalid}]
+set_output_delay -clock CLK_B -min -191.236 [get_ports {rxo_tdata* rxo_tvalid}]
+set_input_delay -clock CLK_B -max 740.155 [get_ports rxo_tready]
+set_input_delay -clock CLK_B -min 191.236 [get_ports rxo_tready]
 
 # ahb-lite
-# HCLK delays count from u_ahb_reset.release_chain[0]$_DFF_PN0_/CLK, reached 65.071 ps early and 78.049 ps late at TT
+# HCLK delays count from u_bridge.held_data[5]$_DFFE_PP_/CLK, reached 65.475 ps early and 78.355 ps late at TT
 set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn}]
-set_input_delay -clock HCLK -max 2578.049 $bus_inputs
-set_input_delay -clock HCLK -min 65.071 $bus_inputs
-set_output_delay -clock HCLK -max 2421.951 [get_ports {hrdata* hreadyout hresp}]
-set_output_delay -clock HCLK -min -65.071 [get_ports {hrdata* hreadyout hresp}]
+set_input_delay -clock HCLK -max 2578.355 $bus_inputs
+set_input_delay -clock HCLK -min 65.475 $bus_inputs
+set_output_delay -clock HCLK -max 2421.645 [get_ports {hrdata* hreadyout hresp}]
+set_output_delay -clock HCLK -min -65.475 [get_ports {hrdata* hreadyout hresp}]
 
 # scan ports
 # the tester's 4 ns budget holds in this mode too. scan_in[15] heads the HCLK chain and is timed against
@@ -74,12 +76,12 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
 }
 set scan_inputs [get_ports [concat $core_scan_inputs scan_en scan_mode scan_clk]]
-set_input_delay -clock CLK_B -max 4236.380 $scan_inputs
-set_input_delay -clock CLK_B -min 202.537 $scan_inputs
-set_input_delay -clock HCLK -max 4078.049 [get_ports {scan_in[15]}]
-set_input_delay -clock HCLK -min 65.071 [get_ports {scan_in[15]}]
-set_output_delay -clock CLK_B -max 3763.620 [get_ports scan_out*]
-set_output_delay -clock CLK_B -min -202.537 [get_ports scan_out*]
+set_input_delay -clock CLK_B -max 4231.155 $scan_inputs
+set_input_delay -clock CLK_B -min 191.236 $scan_inputs
+set_input_delay -clock HCLK -max 4078.355 [get_ports {scan_in[15]}]
+set_input_delay -clock HCLK -min 65.475 [get_ports {scan_in[15]}]
+set_output_delay -clock CLK_B -max 3768.845 [get_ports scan_out*]
+set_output_delay -clock CLK_B -min -191.236 [get_ports scan_out*]
 set_false_path -setup -from [get_ports $core_scan_inputs] -to [get_clocks CLK_B]
 
 # asynchronous inputs

@@ -38,12 +38,12 @@ set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram_25
 
 # every port but the clocks
 # the tester drives and strobes every pin on scan_clk, so the functional ports are held to the scan budget too.
-# SCAN_CLK delays count from u_canceller.accumulator_q[2]$_DFF_P_/CLK, reached 209.656 ps early and 242.524 ps late at FF
+# SCAN_CLK delays count from u_calib.memory_data0[51]$_DFF_P_/CLK, reached 195.889 ps early and 234.246 ps late at FF
 set data_inputs [all_inputs -no_clocks]
-set_input_delay -clock SCAN_CLK -max 4242.524 $data_inputs
-set_input_delay -clock SCAN_CLK -min 209.656 $data_inputs
-set_output_delay -clock SCAN_CLK -max 3757.476 [all_outputs]
-set_output_delay -clock SCAN_CLK -min -209.656 [all_outputs]
+set_input_delay -clock SCAN_CLK -max 4234.246 $data_inputs
+set_input_delay -clock SCAN_CLK -min 195.889 $data_inputs
+set_output_delay -clock SCAN_CLK -max 3765.754 [all_outputs]
+set_output_delay -clock SCAN_CLK -min -195.889 [all_outputs]
 
 # clock mux crossings
 # clk_a and clk_b still clock the select's enable flops, which take rst_n and clk_sel through synchronizers.

@@ -38,12 +38,12 @@ set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram_25
 
 # every port but the clocks
 # the tester drives and strobes every pin on scan_clk, so the functional ports are held to the scan budget too.
-# SCAN_CLK delays count from u_interp.gen_tap[0].u_mult.data_stage[0]$_DFF_P_/CLK, reached 303.866 ps early and 351.265 ps late at SS
+# SCAN_CLK delays count from u_lms.u_product_qi.product[25]$_DFF_P_/CLK, reached 281.963 ps early and 340.236 ps late at SS
 set data_inputs [all_inputs -no_clocks]
-set_input_delay -clock SCAN_CLK -max 4351.265 $data_inputs
-set_input_delay -clock SCAN_CLK -min 303.866 $data_inputs
-set_output_delay -clock SCAN_CLK -max 3648.735 [all_outputs]
-set_output_delay -clock SCAN_CLK -min -303.866 [all_outputs]
+set_input_delay -clock SCAN_CLK -max 4340.236 $data_inputs
+set_input_delay -clock SCAN_CLK -min 281.963 $data_inputs
+set_output_delay -clock SCAN_CLK -max 3659.764 [all_outputs]
+set_output_delay -clock SCAN_CLK -min -281.963 [all_outputs]
 
 # clock mux crossings
 # clk_a and clk_b still clock the select's enable flops, which take rst_n and clk_sel through synchronizers.

@@ -38,12 +38,12 @@ set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram_25
 
 # every port but the clocks
 # the tester drives and strobes every pin on scan_clk, so the functional ports are held to the scan budget too.
-# SCAN_CLK delays count from u_basis.u_mult1.carry_stage[25]$_DFF_P_/CLK, reached 241.744 ps early and 280.291 ps late at TT
+# SCAN_CLK delays count from u_canceller.g_mac[6].u_mult.sum_stage[11]$_DFF_P_/CLK, reached 225.123 ps early and 269.923 ps late at TT
 set data_inputs [all_inputs -no_clocks]
-set_input_delay -clock SCAN_CLK -max 4280.291 $data_inputs
-set_input_delay -clock SCAN_CLK -min 241.744 $data_inputs
-set_output_delay -clock SCAN_CLK -max 3719.709 [all_outputs]
-set_output_delay -clock SCAN_CLK -min -241.744 [all_outputs]
+set_input_delay -clock SCAN_CLK -max 4269.923 $data_inputs
+set_input_delay -clock SCAN_CLK -min 225.123 $data_inputs
+set_output_delay -clock SCAN_CLK -max 3730.077 [all_outputs]
+set_output_delay -clock SCAN_CLK -min -225.123 [all_outputs]
 
 # clock mux crossings
 # clk_a and clk_b still clock the select's enable flops, which take rst_n and clk_sel through synchronizers.

@@ -95,7 +95,9 @@ or flow run that covers it. Bench runs are named as in the verification plan.
        buffers; 40 ps to the root and 290 ps beyond.
      - trial tree at placement; insertion-delay report from the routed
        database (``make clock-report``; run 12: 347.5 ps func_A, 345.8 ps
-       func_B)
+       func_B; run 13, after the select changed: 351.5 and 354.1 ps, a miss;
+       run 14, with the late clock gates moved onto the register tree: 325.5
+       and 328.1 ps)
    * - 12
      - Capture memory 1 cannot hold both basis terms.
      - minor

@@ -29,10 +29,13 @@ Port timing
 
 Port budgets count from the mean clock arrival at the block's registers. The
 neighbors are balanced to the block's insertion delay, which is at most 350 ps
-in both modes. At SS in run 12 the core registers' insertion is 285.4 to 347.5
-ps in mode A (mean 302.7 ps) and 283.7 to 345.8 ps in mode B (mean 301.0 ps),
-and the HCLK registers' 100.1 to 104.3 ps (mean 102.0 ps). The figures per
-corner and pin group are in ``doc/insertion_delay.rst``.
+in both modes. At SS in run 14 (release 1.0) the core clock's registers and
+SRAM clock pins see 271.7 to 325.5 ps in mode A (mean 291.1 ps) and 274.3 to
+328.1 ps in mode B (mean 293.6 ps), and the HCLK registers 101.2 to 104.8 ps
+(mean 102.8 ps). The latest pin in both modes is an SRAM clock pin, whose
+figure rests on the SRAM's typical-only model; the registers alone reach
+317.5 ps (mode A) and 320.0 ps (mode B). The figures per pin group are in
+``doc/insertion_delay.rst``.
 
 =================  ==============  ==============  ================================
 Interface          Mode A          Mode B          Direction
@@ -126,14 +129,11 @@ abstract), and the activity of the mode A workload. The result is an estimate.
 Open items
 ----------
 
-The muxed core clock has phases shorter than the 400 ps that the
-requirements allow once the routed delays are counted. In mode A the low phase
-at the registers is 366.9 ps at SS, 380.1 ps at TT and 391.9 ps at FF in
-static timing (``make clock-duty``, run 12), and 376.2 ps at SS in the SDF
-simulation of the switch. The select gate's slower fall and the tree buffers
-caused it. Mode B keeps at least 467 ps. The select is now two ``NAND``
-stages and the upper tree an inverting pair (``runs/duty_cycle.rst``); on the
-routed database of run 13 every phase is at least 401.6 ps, but its insertion
-delay is 351.5 ps (func_A) and 354.1 ps (func_B). The figures in these notes
-are run 12's until a run of the new flow is signed off.
-``doc/release.rst`` lists the other open items.
+The muxed core clock keeps every phase at 400 ps or longer with the routed
+delays of run 14, but by a small margin: the shortest high phase in mode A is
+401.7 ps at SS, 401.3 ps at TT and 400.9 ps at FF in static timing
+(``make clock-duty``), and 401.1 ps at FF in the SDF simulation of the
+routed clock path. Mode B keeps at least 500.7 ps. The chip's clock sources
+must deliver CLK_A and CLK_B at a 50% duty cycle at the ports; any distortion
+ahead of the ports comes off that margin. ``doc/release.rst`` lists the other
+open items.

@@ -1,17 +1,17 @@
 Release
 =======
 
-The hand-off of ``hic`` is built by ``make signoff`` from a clean checkout
-with an empty build folder. The figures below come from run 12
-(``runs/closing.rst``): ``make signoff`` on commit d613b7e, on 8 threads, and
-``signoff run signoff/hic.toml -j 8 --record`` on its build at commit 9bc27f9,
-which adds the committed views and changes no input of the flow.
-
-``signoff run signoff/hic.toml -j 8 --release`` on the same build, in a clean
-checkout of commit 15384a2, ended SIGNOFF PASS with 31 checks passed (frozen,
-antenna and levels do not apply). Release 1.0 is nevertheless held: the muxed
-core clock misses the requirement of no phase shorter than 400 ps once the
-routed delays are counted (below), and sign-off does not judge that figure.
+Release 1.0 of ``hic`` is run 14 (``runs/insertion.rst``). Its build was made
+in a clean clone with 12 threads in two steps: ``make place`` from an empty
+build folder at commit a938692, then ``make views`` at commit cbf0b5c, which
+changes only the tree stage (``flow/cts.tcl``) and the Makefile's thread count;
+no input of synthesis or placement differs, and the placed database equals run
+13's byte for byte. ``make signoff SIGNOFF_FLAGS=--record`` on that build at
+commit a97799b, which adds the committed views, reports and records and
+changes no input of the flow, ran ``signoff run signoff/hic.toml -j 12
+--record`` whole (SIGNOFF PASS, 30 checks passed; frozen, antenna and levels do not apply, and record wrote the figures) and the project's own checks, which passed.
+``signoff run signoff/hic.toml -j 12 --release`` runs on the same build, in a
+clean checkout of the commit that records these figures.
 
 Deliverables
 ------------
@@ -33,32 +33,47 @@ Integration notes                          ``doc/integration.rst``
 
 Sign-off holds the committed LEF and Liberty views to the rebuilt ones
 (``[[rebuilt]]`` in ``signoff/hic.toml``). The large views stay in the build
-folder. Their SHA-256 from run 12 (``make view-checksums``):
+folder. Their SHA-256 from run 14 (``make view-checksums``):
 
 ===============  ===========  ================================================================
 File             Bytes        SHA-256
 ===============  ===========  ================================================================
-``hic.gds``      132,389,212  5da30cfe4ec983c321aa262e3c6458b9935a95da3f256f6b60f928a96c0b083b
-``hic.spef``     134,763,805  b9d970963b8ae60638b5e63f0b62d2d3fc4f72aae6422fa5e1678a20b6b4cdab
-``hic.v``        28,014,089   2f696b28de8be7d60dd25a211cd04c656b6d286659be1dd82b3d7e90e8d95580
-``hic_pg.v``     41,221,421   7801eddd89e06a1e1f5b50d24b2359a0f878d27fd03a2f15af101f145f4014d7
+``hic.gds``      132,792,960  ec78c2faed17339234a947b6fe9ff699d28db8fd5b2dea12a34b77141afd17ba
+``hic.spef``     135,146,312  c1fec14235c019b15c861c9d90f792d0891a8277ff2f793de73e738d15b13ccc
+``hic.v``        28,011,705   ca7770a9b98194c7230fc2ec91c95555f456e65113f9e69ae369c4e1b80f2ad0
+``hic_pg.v``     41,230,005   147b14b36b6d749e289aded58a007a4d121357e1c3569f1633aa34db121e8d38
 ===============  ===========  ================================================================
+
+Results
+-------
+
+================================  ==========  =================================================================
+Result                            Limit       Run 14
+================================  ==========  =================================================================
+setup at SS, func_A               0           +26.9 ps
+setup at SS, func_B               0           +134.0 ps
+setup at SS, scan_shift           0           +195.0 ps
+hold, every mode                  0           +3.8 ps at FF, +9.4 ps at TT, +17.8 ps at SS
+insertion, func_A / func_B        350 ps      325.5 / 328.1 ps (``doc/insertion_delay.rst``)
+skew within the core clock        80 ps       53.8 ps
+mode difference, port registers   25 ps       2.6 ps
+shortest phase, muxed clock       400 ps      400.9 ps (high phase, FF, static timing); 401.1 ps in the SDF
+                                              simulation of the routed clock path; func_B 500.7 ps
+================================  ==========  =================================================================
 
 Open items
 ----------
 
 ``signoff/pending`` has no rows.
 
-- Duty cycle of the muxed core clock. With the routed delays, ``make
-  clock-duty`` reads the low phase of CLK_A at 366.9 ps at the sinks at SS
-  (func_A), against 400 ps; the select output alone is at 388.9 ps. The
-  zero-delay switch simulation reads 406 ps. The cause and the trials are in
-  ``runs/closing.rst``. The select, the upper tree and the clock gates' drivers
-  have changed since (``runs/duty_cycle.rst``). On run 13's routed database
-  every phase is at least 401.6 ps, but run 13 misses the insertion limit
-  (351.5 ps func_A, 354.1 ps func_B) and has no sign-off run. The views and
-  checksums above are run 12's.
+- The duty cycle of the muxed clock is met by 0.9 ps (high phase 400.9 ps at
+  FF, at the delay line's registers). A change of the tree, the ECO or the
+  extraction can take that away; ``make signoff`` runs ``make clock-duty``
+  and fails if it does.
+- The release build was made in two steps (above), not by one ``make
+  signoff`` from an empty build folder.
 - Figures through the SRAMs rest on their typical-only abstract model and are
-  estimates, as are power and IR drop.
+  estimates, as are power and IR drop. The latest clock pin of both modes is
+  an SRAM clock pin (325.5 ps func_A).
 - Mutant 6 (the bridge's capture held at 1) survives; ``doc/verification.rst``
   gives the reason.

@@ -123,6 +123,8 @@ Not checked or left open
   about 15 ps to the gated branches, and the tree stage's balancing moved
   fewer late gates up. Recovering it (a shorter gated branch, or moving the
   gate's buffer into the balancing as its first delay step) needs another run.
+  Run 14 (``runs/insertion.rst``) found a different cause, the delay line's
+  gate hung far from the clock gates' tree's inverter, and met the limit.
 - The duty-cycle margin is 1.6 ps at worst.
 - Placement at 12 threads gave a different tree from the trials at 4 and 7
   threads, with 5.7 ps more insertion at the tree stage.

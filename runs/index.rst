@@ -170,3 +170,13 @@ record below the table.
      - 0
      - 0
      - n/a
+   * - 14 :doc:`insertion`
+     - a938692, cbf0b5c
+     - views; ``make signoff`` with ``--record``; release 1.0
+     - +26.9 (sign-off)
+     - 0.0
+     - +134.0 (sign-off)
+     - +3.8 (all modes, sign-off)
+     - 0
+     - 0
+     - 85,733 cells, SLVT 2.9%, 55.7%

@@ -115,5 +115,72 @@ Run 14
 Run 14 is ``make views`` with 12 threads in a clean clone: synthesis and
 placement from an empty build folder at commit a938692 (the placed database
 equals run 13's byte for byte), and the tree stage onward at commit cbf0b5c,
-which changes only the tree stage and the Makefile's thread count. Its
-figures follow in the release record.
+which changes only the tree stage and the Makefile's thread count. The
+stages from the tree to the views took 6,751 s.
+
+=====================  ===========================================================  ===============
+Stage                  Result                                                       Time, memory
+=====================  ===========================================================  ===============
+placement              (at a938692; the machine also ran tree trials)               957 s
+tree                   the same moves and rounds as the trial of cbf0b5c above;     529 s
+                       10,960 clock pins in phase; 84,812 cells, 2.9% SLVT
+global route           setup +20.3 ps, hold +4.7 ps (flow)                          282 s
+detailed route         0 violations                                                 2,446 s, 32.2 GB
+ECO shift session                                                                   143 s
+ECO                    28 cells changed (extracted before it: setup +25.1 ps, hold  2,327 s, 34.8 GB
+                       -4.8 ps), 85,255 nets routed, 0 violations
+=====================  ===========================================================  ===============
+
+Clock figures on the routed, extracted database (``make insertion-report``,
+``scripts/clock_report.tcl`` and ``scripts/clock_duty.tcl``, each mode in a
+session of its own):
+
+=============================================  =========  ===============================================
+Figure                                         Limit      Run 14
+=============================================  =========  ===============================================
+insertion, func_A (10,909 pins)                350 ps     271.7 to 325.5 ps, mean 291.1 ps
+insertion, func_B                              350 ps     274.3 to 328.1 ps, mean 293.6 ps
+skew within the core clock                     80 ps      53.8 ps in each mode
+mode difference at 167 port registers          25 ps      2.6 ps (``u_rx_port.sample[8]``)
+shortest high phase at the registers, func_A   400 ps     401.7 ps SS, 401.3 ps TT, 400.9 ps FF
+shortest low phase at the registers, func_A    400 ps     405.2 ps SS, 405.2 ps TT, 405.0 ps FF
+select output, func_A                          400 ps     406.7 / 405.7 ps SS, 406.1 / 406.5 ps TT,
+                                                          406.0 / 407.1 ps FF (high / low)
+shortest phase, func_B                         400 ps     500.7 ps
+=============================================  =========  ===============================================
+
+The latest pin is now an SRAM clock pin (``u_history.u_bank3.u_ram/clk``,
+whose latency rests on the SRAM's typical-only model and is an estimate);
+the delay line's registers, 351.5 ps in run 13, no longer lead. The
+shortest high phase, 400.9 ps at FF at the delay line's registers behind the
+inverting driver, leaves 0.9 ps; on the tree-stage estimate it read 400.1 ps,
+so routing added 0.8 ps, as in run 13.
+
+``make sim-clock-switch-sdf`` (the routed clock path with SDF from OpenSTA
+in Icarus, CLK_B at 0 and 51 ps after CLK_A) passed all six runs in 278 s:
+shortest phase at the registers 401.8 ps high and 407.0 ps low at SS,
+401.4 / 406.5 ps at TT and 401.1 / 405.4 ps at FF; at the select output at
+least 406.0 ps.
+
+``make clock-duty`` with ``PHASE_LIMIT=401.5`` on the same database fails, as
+it should, on the high phase at TT and FF.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` on run 14's build in the same clone,
+at commit a97799b (the committed views, the insertion report, the pin order
+and the layout picture of run 14; no input of the flow changed, so no stage
+ran again but the final timing reports), took 2,116 s. ``signoff run
+signoff/hic.toml -j 12 --record`` ended ``SIGNOFF PASS hic: 30 passed; not
+applicable: frozen, antenna, levels, record`` and wrote ``runs/signoff.csv``.
+Setup at SS: +26.9 ps func_A, +134.0 ps func_B, +195.0 ps scan_shift; hold
++3.8 ps at FF, +9.4 ps at TT and +17.8 ps at SS in every mode; 0 router
+violations, DRC clean on 68 of 340 windows, IR drop 1.37% (VDD) and 2.06%
+(VSS), 99.4 mW at TT on the mode A workload (estimates for the SRAMs);
+85,733 cells, 2.9% SLVT, 55.7% utilization. The own checks then passed:
+``clock-report`` (within the limits), ``clock-duty`` (every phase at least
+400.0 ps), ``check-routed``, ``sim-scan-shift-routed`` (16 chains, 10,988
+cells), ``sim-four-state`` (three reset orders) and ``sim-clock-switch``
+(nine runs, 406 ps).
+

@@ -2,11 +2,11 @@
 
 `hic` removes the second or third harmonic of the LTE uplink from the NR downlink samples of a dual-connectivity handset transceiver. The feedback receiver's capture of the PA output is equalized by an adaptive 8-tap FIR, stored in a 2,048-sample history, aligned to the RX stream by a coarse delay, a 4-tap fractional-delay interpolator and a complex gain, raised to its square and cube, shifted to the receive carrier by two table NCOs and filtered by an adaptive canceller with 6 taps per term. The estimate is subtracted from each RX sample. One LMS engine adapts both FIRs, and a calibration loop retunes the alignment from two capture memories.
 
-The block is implemented flat in ASAP7 at 1,228.8 MHz (mode A), with mode B (983.04 MHz) and scan shift on the same layout. It holds about 80,000 synthesized cells and six `fakeram_256x64` macros. Run 12 (`runs/closing.rst`), `make signoff` on commit d613b7e from an empty build folder, is signed off in func_A, func_B and scan_shift: `signoff run signoff/hic.toml --record` on its build gives SIGNOFF PASS (figures in `runs/signoff.csv`), and the project's clock report, routed-netlist scan shift, reset and switch runs pass. `signoff run --release` on the same build also passes. One requirement was missed there: with the routed delays the muxed core clock had phases shorter than 400 ps. The clock select and the upper clock tree have changed since (commits 7e484ee to 2fbf417, `runs/duty_cycle.rst`), and on run 13's routed database every phase of the muxed clock is at least 401.6 ps. That run misses the 350 ps insertion limit by 1.5 ps (func_A) and 4.1 ps (func_B); a partial sign-off of it passes timing (setup +12.7 ps, hold +2.3 ps), but it has no whole sign-off run, so the flow at the head of main is not signed off, and release 1.0 is held (`doc/release.rst`).
+The block is implemented flat in ASAP7 at 1,228.8 MHz (mode A), with mode B (983.04 MHz) and scan shift on the same layout. It holds about 80,000 synthesized cells and six `fakeram_256x64` macros. Release 1.0 is run 14 (`runs/insertion.rst`, `doc/release.rst`): `make views` on commit cbf0b5c in a clean clone, 12 threads, and `make signoff SIGNOFF_FLAGS=--record` on its build at commit a97799b, which adds only the committed views, reports and records; its whole sign-off ends SIGNOFF PASS and the project's own checks pass. Every requirement is met there, the duty cycle of the muxed clock with 0.9 ps to spare.
 
 ![Routed layout of hic](doc/images/hic_layout.png)
 
-Routed database of run 12 (commit d613b7e): flops coloured by unit (equalizer blue, history cyan, interpolator green, basis olive, canceller red, LMS engine orange, calibration purple, registers and bridge brown, sequencer pink), other cells grey, macros outlined; fillers and taps are not drawn. The history macros are on the west side and the capture memories in the south-east corner. Drawn by `make picture` (`scripts/layout_picture.tcl` and `scripts/layout_picture.py`).
+Routed database of run 14 (commit cbf0b5c): flops coloured by unit (equalizer blue, history cyan, interpolator green, basis olive, canceller red, LMS engine orange, calibration purple, registers and bridge brown, sequencer pink), other cells grey, macros outlined; fillers and taps are not drawn. The history macros are on the west side and the capture memories in the south-east corner. Drawn by `make picture` (`scripts/layout_picture.tcl` and `scripts/layout_picture.py`).
 
 ## Targets and results
 
@@ -14,39 +14,39 @@ Figures name the run that made them. Timing is at SS (0.63 V, 100 C) with 5% OCV
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, mode A | 1,228.8 MHz (813.8 ps) | setup WNS +10.2 ps at SS | run 12, `signoff run`, slack |
-| Clock, mode B | 983.04 MHz (1,017.3 ps) | setup WNS +129.1 ps at SS | run 12, `signoff run` |
-| Scan shift | 100 MHz | setup WNS +162.5 ps at SS | run 12, `signoff run` |
-| Hold, every mode | slack ≥ 0 at SS, TT, FF | +3.2 ps at FF, +9.2 ps at TT, +16.3 ps at SS | run 12, `signoff run` |
-| Throughput, mode A | 5 cycles a sample | 5.00 | bench `workload` |
-| Throughput, mode B | 8 cycles a sample | 8.00 | bench `mode_b` |
-| RX in to RX out latency | 5 cycles | 4 | bench `workload` |
+| Clock, mode A | 1,228.8 MHz (813.8 ps) | setup WNS +26.9 ps at SS | run 14, `signoff run`, slack |
+| Clock, mode B | 983.04 MHz (1,017.3 ps) | setup WNS +134.0 ps at SS | run 14, `signoff run` |
+| Scan shift | 100 MHz | setup WNS +195.0 ps at SS | run 14, `signoff run` |
+| Hold, every mode | slack ≥ 0 at SS, TT, FF | +3.8 ps at FF, +9.4 ps at TT, +17.8 ps at SS | run 14, `signoff run` |
+| Throughput, mode A | 5 cycles a sample | 5.00 | bench `workload`, run 14's sign-off |
+| Throughput, mode B | 8 cycles a sample | 8.00 | bench `mode_b`, run 14's sign-off |
+| RX in to RX out latency | 5 cycles | 4 | bench `workload`, run 14's sign-off |
 | Coefficient step in use | 7 cycles after the residual | 4: residual in s+3, step held in s+7 and read by every later product (checked in the 11 runs of `hic_step_tb`, bit-exact at slot spacings 5 to 8) | function checks of the bus-reset RTL |
-| Clock insertion delay | 350 ps | 347.5 ps func_A, 345.8 ps func_B (routed, extracted); run 13: 351.5 ps and 354.1 ps, a miss | run 12 and run 13, `make clock-report` |
-| Skew within the core clock | 80 ps | 62.1 ps (run 10: 81.3 ps) | run 12, `make clock-report` |
-| Mode difference at port registers | 25 ps | 1.7 ps | run 12, `make clock-report` |
-| Shortest phase of the muxed clock, A to B to A | 400 ps | 406 ps with zero-delay cell models (the ideal half period of CLK_A); with the routed delays of run 12 the low phase of CLK_A is 366.9 ps at the sinks at SS in STA and 376.2 ps in the SDF simulation, a miss; run 13 (new select and tree), routed and extracted: 401.7 ps high and 401.6 ps low at worst over SS, TT and FF, met (no SDF simulation yet) | `make sim-clock-switch`; run 12, `make clock-duty`, `make sim-clock-switch-sdf`; run 13, `scripts/clock_duty.tcl` (`runs/duty_cycle.rst`) |
-| SLVT share | 32% of cells | 2.9% (2,516 of 86,181) | run 12, `make check-routed` |
-| Outline | aspect ≤ 1.4, 54% utilization | core 192.402 x 160.38 um, aspect 1.20; 55.8% routed (cells, taps and macros, without fillers) | run 12 |
-| Routing | no violation, signals on M1 to M7 | 0 router violations; sign-off routing and DRC pass (68 of 340 windows) | run 12 |
-| Static IR drop | 3% per rail | VDD 1.69%, VSS 2.07% (estimate: 4 mW per SRAM, abstract model) | run 12, `signoff run`, ir |
-| Power, mode A workload | | 99.6 mW at TT (estimate for the SRAMs) | run 12, `signoff run`, power |
-| Cells | planned 50,000 | 79,525 synthesized at 6 taps (the plan is corrected), 86,181 routed | run 12 |
+| Clock insertion delay | 350 ps | 325.5 ps func_A, 328.1 ps func_B (latest pin an SRAM clock pin, an estimate; registers alone at most 317.5 ps and 320.0 ps) | run 14, `make insertion-report`, `make clock-report` |
+| Skew within the core clock | 80 ps | 53.8 ps | run 14, `make clock-report` |
+| Mode difference at port registers | 25 ps | 2.6 ps | run 14, `make clock-report` |
+| Shortest phase of the muxed clock, A to B to A | 400 ps | static timing on the routed, extracted database: func_A high 401.7 / 401.3 / 400.9 ps and low 405.2 / 405.2 / 405.0 ps at SS / TT / FF, func_B 500.7 ps; SDF simulation of the routed clock path: 401.1 ps at worst (FF); zero-delay switch under traffic: 406 ps | run 14, `make clock-duty`, `make sim-clock-switch-sdf`; `make sim-clock-switch` |
+| SLVT share | 32% of cells | 2.9% (2,487 of 85,733) | run 14, `make check-routed` |
+| Outline | aspect ≤ 1.4, 54% utilization | core 192.402 x 160.38 um, aspect 1.20; 55.7% routed (cells, taps and macros, without fillers) | run 14 |
+| Routing | no violation, signals on M1 to M7 | 0 router violations; sign-off routing and DRC pass (68 of 340 windows) | run 14 |
+| Static IR drop | 3% per rail | VDD 1.37%, VSS 2.06% (estimate: 4 mW per SRAM, abstract model) | run 14, `signoff run`, ir |
+| Power, mode A workload | | 99.4 mW at TT (estimate for the SRAMs) | run 14, `signoff run`, power |
+| Cells | planned 50,000 | 79,528 synthesized at 6 taps (the plan is corrected), 85,733 routed | run 14, `signoff run`, size and placement |
 | Cancellation depth (model) | | 30.9 dB square, 25.9 dB cube | `python3 model/depth.py` |
 
-Run 12 is `make signoff` on commit d613b7e in a clean clone with an empty build folder, on 8 threads, and `signoff run signoff/hic.toml -j 8 --record` on its build at commit 9bc27f9, which adds only the committed views (`runs/closing.rst`). The bench figures (5.00, 8.00 and 4 cycles), coverage and mutants are from the same sign-off.
+Run 14 is `make views` on commit cbf0b5c in a clean clone, 12 threads: synthesis and placement from an empty build folder at commit a938692, whose flow inputs are the same (its placed database equals run 13's byte for byte), and the stages from the clock tree on at cbf0b5c. `make signoff SIGNOFF_FLAGS=--record` on its build at commit a97799b ran the whole sign-off and the own checks, which passed; the release run, `signoff run --release` on the same build, is recorded in `doc/release.rst`. The bench figures (5.00, 8.00 and 4 cycles), coverage and mutants are from the same sign-off.
 
 ## Status
 
-Closed: the specification and interface, the review table, the bit-exact model and its cases, the RTL at full size (frozen), the bench (12 runs, all passing; with the clock-switch and step-timing benches, all lines and branches covered and 29 of 30 mutants caught, 28 by the bench alone), the constraints for the three modes, the flow from synthesis to the GDS and the hand-off views, and the timing closure: run 12's whole sign-off passes every check in all three modes, and its clock report meets the insertion, skew and mode-difference limits. `signoff/pending` has no rows.
+Closed: the specification and interface, the review table, the bit-exact model and its cases, the RTL at full size (frozen), the bench (12 runs, all passing; with the clock-switch and step-timing benches, all lines and branches covered and 29 of 30 mutants caught, 28 by the bench alone), the constraints for the three modes, the flow from synthesis to the GDS and the hand-off views, and the timing closure: run 14's whole sign-off passes every check in all three modes, its clock report meets the insertion, skew and mode-difference limits, and its muxed clock keeps every phase at 400 ps or longer. `signoff/pending` has no rows.
 
 Open:
 
-- The duty cycle of the muxed core clock. Run 12 read the low phase of CLK_A at 366.9 ps at the sinks at SS. The select is now two `NAND` stages, the upper tree carries the clock inverted between an inverting pair, and each clock gate has a buffer of its own (`runs/duty_cycle.rst`). On run 13's routed database every phase is at least 401.6 ps at SS, TT and FF, so the duty cycle is met there, by 1.6 ps. Run 13 has no sign-off run and no SDF switch simulation yet.
-- The insertion delay of run 13: 351.5 ps in func_A and 354.1 ps in func_B against 350 ps, at the gated registers whose clock gate now has a buffer of its own. Release 1.0 waits for this and for run 13's sign-off.
-- The flow at the head of main (from commit 7e484ee) differs from run 12's in the clock select, the tree stage and the constraints' case-analysis pins. The committed views and `runs/signoff.csv` are still run 12's, so a whole sign-off of the head fails `rebuilt` and `record` until run 13 is recorded.
+- The duty-cycle margin is small: 0.9 ps on the high phase at FF (400.9 ps), at the delay line's registers, whose clock gate now hangs on the register tree behind an inverter (`runs/insertion.rst`). Static timing and the SDF simulation agree within 0.2 ps.
+- Release 1.0 was built in two steps, not by one `make signoff` from an empty build folder: synthesis and placement at commit a938692, the rest at cbf0b5c, which changes only the tree stage and the Makefile's thread count (`doc/release.rst`).
 - The ECO routes every net again along its guides, since routing only the changed nets left markers standing on this block (`runs/closing.rst`).
-- Hold was +3.2 ps at FF in run 12 and +2.3 ps in run 13 (partial sign-off: slack, clocks, electrical, sdc, constrained, exceptions, equiv and gatesim only).
+- Hold is +3.8 ps at FF, the smallest margin of the sign-off.
+- Mutant 6 (the bridge's capture held at 1) survives; `doc/verification.rst` gives the reason.
 
 RTL is frozen since commit e0f62e3: a later RTL change needs a reason from a report, a review or a failing test. Two have been made since. The first is for a protocol reading: the AHB-Lite protocol specification requires every slave to keep HREADYOUT high during reset, and the slave could hold `hreadyout` low in the first HCLK cycle of `hresetn` for a transfer taken just before it (commit 1693ef0). The second, the core clock select (commits 7e484ee and c2ad115), answers a report: `make clock-duty` on run 12 read phases of the muxed clock under 400 ps. The outline is fixed at a core of 192.402 x 160.38 um (die 196.722 x 164.70 um, aspect 1.20), from 54% utilization of the synthesized logic, the macros and the repair allowance.
 

@@ -184,3 +184,7 @@ violations, DRC clean on 68 of 340 windows, IR drop 1.37% (VDD) and 2.06%
 cells), ``sim-four-state`` (three reset orders) and ``sim-clock-switch``
 (nine runs, 406 ps).
 
+``signoff run signoff/hic.toml -j 12 --release --out build/signoff/release``
+on the same build, in the clone at commit f1c3ade (which commits that
+``runs/signoff.csv``), ended ``SIGNOFF PASS hic: 31 passed; not applicable:
+frozen, antenna, levels`` in 1,449 s. This is release 1.0.

@@ -2,7 +2,7 @@
 
 `hic` removes the second or third harmonic of the LTE uplink from the NR downlink samples of a dual-connectivity handset transceiver. The feedback receiver's capture of the PA output is equalized by an adaptive 8-tap FIR, stored in a 2,048-sample history, aligned to the RX stream by a coarse delay, a 4-tap fractional-delay interpolator and a complex gain, raised to its square and cube, shifted to the receive carrier by two table NCOs and filtered by an adaptive canceller with 6 taps per term. The estimate is subtracted from each RX sample. One LMS engine adapts both FIRs, and a calibration loop retunes the alignment from two capture memories.
 
-The block is implemented flat in ASAP7 at 1,228.8 MHz (mode A), with mode B (983.04 MHz) and scan shift on the same layout. It holds about 80,000 synthesized cells and six `fakeram_256x64` macros. Release 1.0 is run 14 (`runs/insertion.rst`, `doc/release.rst`): `make views` on commit cbf0b5c in a clean clone, 12 threads, and `make signoff SIGNOFF_FLAGS=--record` on its build at commit a97799b, which adds only the committed views, reports and records; its whole sign-off ends SIGNOFF PASS and the project's own checks pass. Every requirement is met there, the duty cycle of the muxed clock with 0.9 ps to spare.
+The block is implemented flat in ASAP7 at 1,228.8 MHz (mode A), with mode B (983.04 MHz) and scan shift on the same layout. It holds about 80,000 synthesized cells and six `fakeram_256x64` macros. Release 1.0 is run 14 (`runs/insertion.rst`, `doc/release.rst`): `make views` on commit cbf0b5c in a clean clone, 12 threads, and `make signoff SIGNOFF_FLAGS=--record` on its build at commit a97799b, which adds only the committed views, reports and records; its whole sign-off ends SIGNOFF PASS and the project's own checks pass, and `signoff run signoff/hic.toml -j 12 --release` on the same build, in a clean checkout of commit f1c3ade, ends SIGNOFF PASS (31 checks passed; frozen, antenna and levels do not apply). Every requirement is met there, the duty cycle of the muxed clock with 0.9 ps to spare.
 
 ![Routed layout of hic](doc/images/hic_layout.png)
 
@@ -34,7 +34,7 @@ Figures name the run that made them. Timing is at SS (0.63 V, 100 C) with 5% OCV
 | Cells | planned 50,000 | 79,528 synthesized at 6 taps (the plan is corrected), 85,733 routed | run 14, `signoff run`, size and placement |
 | Cancellation depth (model) | | 30.9 dB square, 25.9 dB cube | `python3 model/depth.py` |
 
-Run 14 is `make views` on commit cbf0b5c in a clean clone, 12 threads: synthesis and placement from an empty build folder at commit a938692, whose flow inputs are the same (its placed database equals run 13's byte for byte), and the stages from the clock tree on at cbf0b5c. `make signoff SIGNOFF_FLAGS=--record` on its build at commit a97799b ran the whole sign-off and the own checks, which passed; the release run, `signoff run --release` on the same build, is recorded in `doc/release.rst`. The bench figures (5.00, 8.00 and 4 cycles), coverage and mutants are from the same sign-off.
+Run 14 is `make views` on commit cbf0b5c in a clean clone, 12 threads: synthesis and placement from an empty build folder at commit a938692, whose flow inputs are the same (its placed database equals run 13's byte for byte), and the stages from the clock tree on at cbf0b5c. `make signoff SIGNOFF_FLAGS=--record` on its build at commit a97799b ran the whole sign-off and the own checks, which passed; `signoff run signoff/hic.toml -j 12 --release` on the same build, in a clean checkout of commit f1c3ade, ends SIGNOFF PASS (31 checks passed; frozen, antenna and levels do not apply) (`doc/release.rst`). The bench figures (5.00, 8.00 and 4 cycles), coverage and mutants are from the same sign-off.
 
 ## Status
 
@@ -56,7 +56,7 @@ Required tools: the `signoff` command (the project's sign-off), Yosys with `read
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the model's self-test, regenerates the cases and tables and checks them against the committed ones, runs `signoff run signoff/hic.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check, `signoff run signoff/hic.toml --early build/hic/place.odb` and the three simulations below, and ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds every stage from the checkout to the GDS and the hand-off views, runs `signoff run signoff/hic.toml` whole, and then the project's own checks (`clock-report`, `clock-duty`, `check-routed`, `sim-scan-shift-routed`, `sim-four-state`, `sim-clock-switch`); it fails when any of them fails. The Makefile pins 12 threads (`THREADS`), since placement and repair repeat exactly only at one thread count. On this machine at 8 threads, run 12 took 3 h 15 min in one piece (33.2 GB peak): 81 minutes from synthesis to the routed database (51 of them in detailed route), 66 minutes for the ECO with its full route, 14 for the views, 25 for the sign-off run and 6 for the own checks.
+`make signoff` rebuilds every stage from the checkout to the GDS and the hand-off views, runs `signoff run signoff/hic.toml` whole, and then the project's own checks (`clock-report`, `clock-duty`, `check-routed`, `sim-scan-shift-routed`, `sim-four-state`, `sim-clock-switch`); it fails when any of them fails. The Makefile pins 12 threads (`THREADS`), since placement and repair repeat exactly only at one thread count. On this machine at 12 threads, run 14 took 2 h 49 min in three pieces (34.8 GB peak): 21 minutes from synthesis to the placed database (`make place`), 113 minutes from the clock tree to the views (`make views`; 41 of them in detailed route and 39 in the ECO with its full route), and 35 minutes for `make signoff` on that build (the final timing reports, the sign-off run and the own checks).
 
 | Target | What it does |
 |---|---|

@@ -439,7 +439,9 @@ each was seen to fail on a bad input.
   low phase against 400 ps. Seen to fail with a limit of 406.5 ps and with a
   figure that cannot be read, on run 12. Since commit 7e484ee it reads the
   root inverter's output on either transition, and a register on the
-  edge's own transition only, so that a register on an inverted clock fails.
+  edge's own transition only, so that a register on an inverted clock fails. On
+  run 14 it fails with a limit of 401.5 ps (two points, the high phase at TT
+  and FF) and passes at 400 ps.
 * ``make sim-clock-switch-sdf``: the clock path cut out of the routed
   database (select, tree and sink pins) simulated in Icarus with SDF from
   OpenSTA at each corner, at two phases of CLK_B. The kit's Verilog models

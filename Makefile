@@ -264,3 +264,157 @@ check-views-sdc: $(BUILD_DIR)/views.done
 sim-clock-switch-sdf: $(BUILD_DIR)/final.odb
 	$(OPENROAD) scripts/clock_path_sdf.tcl
 	tests/clock_switch/run_sdf.sh
+
+# release 1.1: shadow mode, as an ECO on release 1.0's routed database
+# the patches in eco/shadow apply to a copy of the rtl, model and bench in the eco's build folder, so that
+# release 1.0 builds from the unchanged sources. the patched rtl is synthesized only to give sign-off the
+# netlist that the eco's database is proved against.
+SHADOW_DIR := build/hic_shadow
+SHADOW_SRC := $(SHADOW_DIR)/src
+SHADOW_PATCHES := eco/shadow/rtl.patch eco/shadow/model.patch eco/shadow/bench.patch
+SHADOW_SOURCES := $(RTL_FILES) $(wildcard model/*.py) $(wildcard tb/*.sv tb/models/*.sv)
+SHADOW_RTL = $(patsubst %,$(SHADOW_SRC)/%,$(RTL_FILES))
+.PHONY: shadow-src shadow-synth shadow-model-test shadow-vectors shadow-bench
+
+shadow-src: $(SHADOW_SRC)/patched
+
+$(SHADOW_DIR)/src.hash: FORCE
+	@mkdir -p $(SHADOW_DIR)
+	$(call stamp,shadow sources,$(SHADOW_PATCHES) $(SHADOW_SOURCES))
+
+$(SHADOW_SRC)/patched: $(SHADOW_DIR)/src.hash
+	@rm -rf $(SHADOW_SRC)
+	@mkdir -p $(SHADOW_SRC)
+	@cp -r rtl model tb $(SHADOW_SRC)/
+	@for patch in $(SHADOW_PATCHES); do patch -s -p1 -d $(SHADOW_SRC) < $$patch || exit 1; done
+	@echo "$(SHADOW_PATCHES)" > $@
+	@echo "patched copy in $(SHADOW_SRC)"
+
+shadow-synth: $(SHADOW_DIR)/synth.v
+
+$(SHADOW_DIR)/synth.hash: $(SHADOW_SRC)/patched FORCE
+	$(call stamp,shadow synth,$(SHADOW_RTL) flow/synth.tcl)
+
+$(SHADOW_DIR)/synth.v: $(SHADOW_DIR)/synth.hash $(SHADOW_SRC)/patched
+	@echo "shadow_synth"
+	@env BUILD_DIR=$(SHADOW_DIR) RTL_FILES="$(SHADOW_RTL)" $(TIME) -o $(SHADOW_DIR)/synth.time yosys -c flow/synth.tcl \
+	  > $(SHADOW_DIR)/synth.log 2>&1 || { tail -30 $(SHADOW_DIR)/synth.log; exit 1; }
+	@cat $(SHADOW_DIR)/synth.time
+
+# the eco on release 1.0's routed database: new cells, their connections, repair and the route of the
+# changed nets, then fill and extraction by the release's own final stage
+RELEASE_DIR := $(BUILD_DIR)
+.PHONY: shadow-eco shadow-finish shadow-views
+
+shadow-eco: $(SHADOW_DIR)/eco.odb
+
+$(SHADOW_DIR)/eco.hash: $(BUILD_DIR)/final.hash FORCE
+	$(call stamp,shadow eco,$< $(SDC) eco/shadow/eco.tcl $(FLOW_COMMON))
+
+$(SHADOW_DIR)/eco.odb: $(SHADOW_DIR)/eco.hash $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
+	@echo "shadow_eco"
+	@env BUILD_DIR=$(SHADOW_DIR) RELEASE_DIR=$(RELEASE_DIR) $(TIME) -o $(SHADOW_DIR)/eco.time $(OPENROAD) eco/shadow/eco.tcl \
+	  > $(SHADOW_DIR)/eco.log 2>&1 || { tail -30 $(SHADOW_DIR)/eco.log; exit 1; }
+	@cat $(SHADOW_DIR)/eco.time
+
+# fill, extraction and gds of the eco's database, by the release's own stages, with the dates that the
+# writers put in the spef and gds set to zero so that a rebuild gives the same bytes
+$(SHADOW_DIR)/final.hash: $(SHADOW_DIR)/eco.hash FORCE
+	$(call stamp,shadow final,$< flow/final.tcl scripts/fixed_dates.py $(FLOW_COMMON))
+
+$(SHADOW_DIR)/final.odb: $(SHADOW_DIR)/final.hash $(SHADOW_DIR)/eco.odb
+	@echo "shadow_final"
+	@env BUILD_DIR=$(SHADOW_DIR) $(TIME) -o $(SHADOW_DIR)/final.time $(OPENROAD) flow/final.tcl \
+	  > $(SHADOW_DIR)/final.log 2>&1 || { tail -30 $(SHADOW_DIR)/final.log; exit 1; }
+	@python3 scripts/fixed_dates.py spef $(SHADOW_DIR)/final.spef
+	@cat $(SHADOW_DIR)/final.time
+
+$(SHADOW_DIR)/gds.hash: $(SHADOW_DIR)/final.hash FORCE
+	$(call stamp,shadow gds,$< flow/finish.py scripts/fixed_dates.py)
+
+$(SHADOW_DIR)/final.gds: $(SHADOW_DIR)/gds.hash $(SHADOW_DIR)/final.odb
+	@echo "shadow_finish"
+	@env BUILD_DIR=$(SHADOW_DIR) klayout -b -r flow/finish.py > $(SHADOW_DIR)/finish.log 2>&1 \
+	  || { tail -30 $(SHADOW_DIR)/finish.log; exit 1; }
+	@python3 scripts/fixed_dates.py gds $(SHADOW_DIR)/final.gds
+
+shadow-finish: $(SHADOW_DIR)/final.gds
+
+# hand-off views of release 1.1, as release 1.0's, in the eco's build folder
+$(SHADOW_DIR)/views.hash: $(SHADOW_DIR)/final.hash FORCE
+	$(call stamp,shadow views,$< flow/views.tcl scripts/views_sdc.tcl $(foreach mode,$(MODES),constraints/hic_$(mode).sdc) $(FLOW_COMMON))
+
+$(SHADOW_DIR)/views.done: $(SHADOW_DIR)/views.hash $(SHADOW_DIR)/final.odb $(SHADOW_DIR)/final.gds
+	@rm -rf $(SHADOW_DIR)/views
+	@for view in abstract $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),"$(mode) $(corner)")); do \
+	  echo "shadow views $$view"; \
+	  env BUILD_DIR=$(SHADOW_DIR) VIEW="$$view" $(OPENROAD) flow/views.tcl > "$(SHADOW_DIR)/views_$${view/ /_}.log" 2>&1 \
+	    || { tail -30 "$(SHADOW_DIR)/views_$${view/ /_}.log"; exit 1; }; \
+	done
+	@env BUILD_DIR=$(SHADOW_DIR) $(OPENROAD) scripts/views_sdc.tcl > $(SHADOW_DIR)/views_sdc.log 2>&1 \
+	  || { tail -30 $(SHADOW_DIR)/views_sdc.log; exit 1; }
+	@cp $(SHADOW_DIR)/final.gds $(SHADOW_DIR)/views/hic.gds
+	@ls $(SHADOW_DIR)/views > $@
+
+shadow-views: $(SHADOW_DIR)/views.done
+
+.PHONY: shadow-handoff-views shadow-view-checksums shadow-insertion-report shadow-pin-order
+shadow-handoff-views: $(SHADOW_DIR)/views.done
+	@mkdir -p views/release_1.1
+	@for file in $(SMALL_VIEWS); do cp $(SHADOW_DIR)/views/$$file views/release_1.1/$$file; done
+	@echo "views/release_1.1/: $(SMALL_VIEWS)"
+
+shadow-view-checksums: $(SHADOW_DIR)/views.done
+	@cd $(SHADOW_DIR)/views && sha256sum $(LARGE_VIEWS)
+
+shadow-insertion-report: $(SHADOW_DIR)/final.odb
+	env BUILD_DIR=$(SHADOW_DIR) REPORT=doc/insertion_delay_1.1.rst RUN="$(RUN)" $(OPENROAD) scripts/insertion_report.tcl
+
+shadow-pin-order: $(SHADOW_DIR)/final.odb
+	env BUILD_DIR=$(SHADOW_DIR) RUN="$(RUN)" tclsh scripts/pin_order.tcl
+
+# sign-off of release 1.1 and the project's own checks on the eco's database and the patched rtl
+SHADOW_OWN_CHECKS := shadow-clock-report shadow-clock-duty shadow-check-routed shadow-scan-shift shadow-four-state shadow-clock-switch
+.PHONY: signoff-shadow $(SHADOW_OWN_CHECKS)
+signoff-shadow: shadow-synth shadow-finish shadow-views
+	@signoff run signoff/hic_shadow.toml -j $(THREADS) --out build/signoff/shadow $(SIGNOFF_FLAGS); verdict=$$?; failed=""; \
+	  for check in $(SHADOW_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	  echo "own checks passed: $(SHADOW_OWN_CHECKS)"; exit $$verdict
+
+shadow-clock-report: $(SHADOW_DIR)/final.odb
+	env BUILD_DIR=$(SHADOW_DIR) $(OPENROAD) scripts/clock_report.tcl
+
+shadow-clock-duty: $(SHADOW_DIR)/final.odb
+	env BUILD_DIR=$(SHADOW_DIR) $(OPENROAD) scripts/clock_duty.tcl
+
+shadow-check-routed: $(SHADOW_DIR)/final.odb
+	env CHECK_DB=$(SHADOW_DIR)/final.odb CHECK_DEF=$(SHADOW_DIR)/final.def $(OPENROAD) scripts/check_floorplan.tcl
+
+shadow-scan-shift: $(SHADOW_DIR)/final.odb
+	tests/scan_shift/run.sh $(SHADOW_DIR)/final.odb $(SHADOW_DIR)/scan_chains.txt
+
+shadow-four-state: $(SHADOW_SRC)/patched
+	tests/four_state/run.sh $(SHADOW_SRC)/rtl/hic.sv $(SHADOW_SRC)/rtl/hic_regs.sv
+
+shadow-clock-switch: $(SHADOW_SRC)/patched
+	tests/clock_switch/run.sh $(SHADOW_SRC)/rtl/hic.sv $(SHADOW_SRC)/rtl/hic_regs.sv
+
+# release 1.1 from a clean checkout: release 1.0's build and sign-off, then the eco and its own
+.PHONY: release-1.1
+release-1.1: signoff
+	$(MAKE) --no-print-directory signoff-shadow
+
+# the patched model, its cases and the bench of release 1.1, in continuous integration
+shadow-model-test: $(SHADOW_SRC)/patched
+	python3 $(SHADOW_SRC)/model/test_model.py
+
+shadow-vectors: $(SHADOW_SRC)/patched
+	python3 $(SHADOW_SRC)/model/gen_cases.py --cases tests/cases shadow
+	git diff --exit-code -- tests/cases/shadow
+	@test -z "$$(git status --porcelain -- tests/cases/shadow)" || { git status --short -- tests/cases/shadow; exit 1; }
+
+shadow-bench: $(SHADOW_SRC)/patched
+	signoff run signoff/hic_shadow.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/shadow_bench

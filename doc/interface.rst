@@ -72,6 +72,7 @@ Address  Name         Type  Reset        Fields
 =======  ===========  ====  ===========  ========================================
 0x000    ID           RO    0x48494301   block identifier
 0x004    CTRL         RW    0            0 ADAPT, 1 CAL_TERM,
+                                         2 SHADOW (release 1.1),
                                          8 CAL_START (W1, reads 0),
                                          9 TRAIN_START (W1, reads 0)
 0x008    STATUS       mix   0            0 UNDERRUN (W1C), 1 CLAMP (W1C),
@@ -107,6 +108,27 @@ and are limited where they are used:
 * ``N`` of 0 is taken as 1 and values above 512 as 512.
 * ``MU_CANCEL`` and ``MU_EQ`` of 0 apply the product unshifted.
 
+Shadow mode
+~~~~~~~~~~~
+
+Release 1.1 adds ``CTRL.SHADOW``. In release 1.0 bit 2 of ``CTRL`` is not
+implemented, reads 0 and ignores writes. While ``SHADOW`` is 1, ``rxo_tdata``
+carries each RX input sample exactly as it was accepted on ``rxi_tdata``, 4
+cycles after its RX handshake, with the handshakes, buffering and backpressure
+of the cleaned sample. Everything else goes on as with ``SHADOW`` at 0: the
+estimate, the residual ``e(n)`` that the LMS engine adapts on, training, and
+calibration, which captures the RX sample ahead of the subtraction in either
+case. Software can so train and calibrate the canceller in the background and
+then switch it into the path. With ``SHADOW`` at 0 the block behaves as in
+release 1.0.
+
+Each output sample is either the cleaned sample or the RX sample, I and Q
+alike. A sample takes the value of ``SHADOW`` that holds in cycle ``s + 3`` of
+its slot, in which it enters the output buffer. Every RX sample whose handshake
+follows the end of the AHB write of ``SHADOW`` therefore takes the new value,
+and samples already in the pipeline or the output buffer keep the old one or
+take the new one, order free.
+
 Capture memory words hold two samples, so a write of one sample reads the word,
 replaces its half and writes it back. A capture access while ``CAL_BUSY`` or
 ``TRAIN_BUSY`` is 1 ends with an ERROR response and has no effect.
@@ -129,6 +151,11 @@ calibration update in the same cycle
 CAL_START while a calibration or a          ignored
 training run is busy, and TRAIN_START
 while either is busy
+AHB write of ``CTRL.SHADOW`` during         each output sample is whole,
+traffic                                     cleaned or RX; samples whose RX
+                                            handshake follows the write's end
+                                            take the new value, earlier ones
+                                            either value, order free
 A register write and a slot                 the new value applies from a
                                             sample that is not specified;
                                             write datapath registers while

@@ -205,6 +205,12 @@ sample ``n`` and the residual, which is the cleaned output sample, are:
 hold every step from residuals up to ``n − 3``. The estimates for samples 0 and
 1 after a core reset are zero, since no slot computes them.
 
+In release 1.1, ``CTRL.SHADOW`` at 1 sends ``r(n)`` to the RX output in place
+of ``e(n)``. The select sits between the residual register and the output
+buffer, in cycle ``s + 3``, where the RX port register still holds ``r(n)``
+because the next RX sample is accepted no earlier than ``s + 5``. The residual
+register, the LMS engine's input and the calibration capture are not affected.
+
 LMS engine
 ~~~~~~~~~~
 

@@ -26,6 +26,9 @@ step early
 step sim-clock-switch
 step sim-four-state
 step sim-scan-shift
+step shadow-model-test
+step shadow-vectors
+step shadow-bench
 
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed:$failures"

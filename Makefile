@@ -368,10 +368,12 @@ shadow-view-checksums: $(SHADOW_DIR)/views.done
 	@cd $(SHADOW_DIR)/views && sha256sum $(LARGE_VIEWS)
 
 shadow-insertion-report: $(SHADOW_DIR)/final.odb
-	env BUILD_DIR=$(SHADOW_DIR) REPORT=doc/insertion_delay_1.1.rst RUN="$(RUN)" $(OPENROAD) scripts/insertion_report.tcl
+	@mkdir -p doc/release_1.1
+	env BUILD_DIR=$(SHADOW_DIR) REPORT=doc/release_1.1/insertion_delay.rst RUN="$(RUN)" $(OPENROAD) scripts/insertion_report.tcl
 
 shadow-pin-order: $(SHADOW_DIR)/final.odb
-	env BUILD_DIR=$(SHADOW_DIR) RUN="$(RUN)" tclsh scripts/pin_order.tcl
+	@mkdir -p doc/release_1.1
+	env BUILD_DIR=$(SHADOW_DIR) REPORT=doc/release_1.1/pin_order.rst RUN="$(RUN)" tclsh scripts/pin_order.tcl
 
 # sign-off of release 1.1 and the project's own checks on the eco's database and the patched rtl
 SHADOW_OWN_CHECKS := shadow-clock-report shadow-clock-duty shadow-check-routed shadow-scan-shift shadow-four-state shadow-clock-switch

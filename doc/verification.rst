@@ -332,7 +332,7 @@ checks but not in its bench check or at a release.
        high, each enable changing only while its clock is low (findings 6
        and 8)
    * - ``hic_step_tb``
-     - the eleven runs of ``hic_tb``
+     - eleven of the twelve runs of ``hic_tb``, all but ``resets`` in mode B
      - coefficient step timing, below
 
 ``clock_switch`` (``tests/clock_switch/clock_switch.sv``) binds its probes to
@@ -365,14 +365,14 @@ of ``hic_tb`` bit-exact and fails every run of ``hic_step_tb``.
 Coverage and mutants
 --------------------
 
-The sign-off's coverage and mutant checks use the eleven runs above on the
-RTL, together with the two benches inside the block. On the RTL with the
+The sign-off's coverage and mutant checks use the twelve runs of ``hic_tb`` on
+the RTL, together with the two benches inside the block. On the RTL with the
 ``hresetn`` bus flag in the AHB slave, ``signoff run signoff/hic.toml --only
 lock,design,bench,coverage,mutants -j 4`` passed every run, reached all 1,513
 lines and 698 branches, and caught 29 of the 30 mutants drawn over all modules
-and all 20 drawn in control logic. ``hic_tb`` alone catches 27 of the 30 and
-all 20, which is what binds at a release. The interpolator phases and rounding
-limits in ``fullscale``, the threshold and saturation rounds in
+and all 20 drawn in control logic. ``hic_tb`` alone catches 28 of the 30
+(93.3% in the sign-off report of run 14) and all 20, which is what binds at a
+release. The interpolator phases and rounding limits in ``fullscale``, the threshold and saturation rounds in
 ``calibration``, the AHB write ended by ``hresetn`` during a switch, the first
 ready after a core reset and the AHB levels during ``hresetn`` were added for
 these checks.

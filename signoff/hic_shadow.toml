@@ -119,3 +119,20 @@ plusargs = [
 patch = "tests/faults/late_step.patch"
 build = "make shadow-src"
 fails = "bench"
+
+# mutants of release 1.1's own lines, planted in the patched copy
+[[fault]]
+patch = "tests/faults/shadow_select_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/shadow_wrong_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/shadow_read_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/shadow_half_select.patch"
+fails = "bench"

@@ -404,6 +404,8 @@ remove_wires $reroute
 set setup_after [sta::worst_slack -corner SS -max]
 set hold_after [sta::worst_slack -corner FF -min]
 utl::info FLW 137 [format "shadow eco: after repair, setup %.1f ps at SS, hold %.1f ps at FF" $setup_after $hold_after]
+report_checks -path_delay max -corner SS -digits 1
+report_checks -path_delay min -corner FF -digits 1
 
 # the incremental global route gives guides to the changed nets
 global_route -end_incremental -allow_congestion -congestion_report_file $build/eco_congestion.rpt -verbose
@@ -423,6 +425,19 @@ utl::info FLW 134 "shadow eco: $added_cells cells added, $resized_cells released
 write_db $build/eco_placed.odb
 
 # detailed route of the changed nets alone
+# the router holds the kept wires of the clock nets with a non-default rule to that rule's double
+# spacing, though they were routed to it only away from their pins, and the first trial stopped with 310
+# markers (metal spacing on M1 and M2) on those nets alone. the rule is taken off each of them whose
+# wires stay for the route and put back after it.
+set held_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [lsearch -exact $reroute $net] < 0} {
+    lappend held_rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+utl::info FLW 142 "shadow eco: non-default rule off [expr {[llength $held_rules] / 2}] kept clock nets for the route"
 detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 20 -verbose 1
 set violations 0
 set channel [open $build/eco_drc.rpt]
@@ -432,6 +447,9 @@ foreach line [split [read $channel] "\n"] {
   }
 }
 close $channel
+foreach {net rule} $held_rules {
+  $net setNonDefaultRule $rule
+}
 
 set channel [open /proc/self/status]
 regexp {VmHWM:\s+(\d+)} [read $channel] -> peak

@@ -34,10 +34,10 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 figure = "nets_rerouted"
 max = 4300
 
-# twice the eco's estimate of 50 cells in the record of the eco
+# twice the eco's estimate of 80 cells in the record of the eco
 [[goal]]
 figure = "cells_added"
-max = 100
+max = 160
 
 [[rebuilt]]
 committed = "views/release_1.1/hic.lef"

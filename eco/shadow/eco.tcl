@@ -353,9 +353,10 @@ report_checks -path_delay max -through [get_pins shadow_output_*/Y] -format full
 report_checks -path_delay min -through [get_pins shadow_output_*/Y] -digits 1
 
 # repair
-# margins small enough that only the new paths qualify: the released paths keep 26.9 ps of setup and 3.8
-# ps of hold at sign-off
-set eco_setup_margin 5
+# setup to the flow's own margin: a trial with 5 ps left the select's load on the rx port register
+# outputs, which also start the lms product paths, at 10.4 ps (28.6 ps before the eco). hold to 3 ps, so
+# that no released path (3.8 ps at sign-off) takes a buffer.
+set eco_setup_margin $setup_margin
 set eco_hold_margin 3
 set before_repair {}
 foreach inst [$block getInsts] {

@@ -92,8 +92,10 @@ proc new_cell {name master connections} {
   return $inst
 }
 
+set new_nets {}
 proc new_net {name} {
-  global block
+  global block new_nets
+  lappend new_nets $name
   set net [odb::dbNet_create $block $name]
   if {$net eq "NULL"} {
     utl::error FLW 126 "cannot create net $name"
@@ -164,9 +166,9 @@ foreach bit {0 1 2 3} {
   lappend address [pin_net [find_cell "^u_bridge\\.core_address\\\\\\\[$bit\\\\\\\]\\\$"] QN]
 }
 set released_word [pin_net $read_bit D]
-set upper_zero [new_net u_regs.shadow_read_upper]
-set shadow_read [new_net u_regs.shadow_read]
-set read_word [new_net u_regs.shadow_read_word]
+set upper_zero [new_net u_regs.shadow_address_upper]
+set shadow_read [new_net u_regs.shadow_read_hit]
+set read_word [new_net u_regs.register_word_shadow]
 new_cell u_regs.shadow_read_upper NAND3x1_ASAP7_75t_L [list \
   A [lindex $address 1] B [lindex $address 2] C [lindex $address 3] Y $upper_zero]
 new_cell u_regs.shadow_read NOR3x1_ASAP7_75t_L [list \
@@ -180,7 +182,7 @@ new_cell u_regs.shadow_read_word OR2x2_ASAP7_75t_L [list \
 # the output buffer's head and spare registers read each residual bit from QN of the residual register,
 # so each select drives the inverted sample: the rx port register's QN while SHADOW is 1. the scan input
 # of the next flop in the chain stays on the residual register.
-set select [new_net shadow_select]
+set select [new_net shadow_output_select]
 new_cell shadow_select INVx1_ASAP7_75t_L [list A $shadow_n Y $select]
 set moved_loads 0
 for {set bit 0} {$bit < 32} {incr bit} {
@@ -228,6 +230,12 @@ for {set bit 0} {$bit < 32} {incr bit} {
     $iterm disconnect
     $iterm connect $sample_n
     incr moved_loads
+  }
+}
+# a net never takes a cell's name, since a spef reader takes NET:NODE for a pin of cell NET
+foreach name $new_nets {
+  if {[$block findInst $name] ne "NULL"} {
+    utl::error FLW 143 "net $name has the name of a cell"
   }
 }
 utl::info FLW 130 "shadow eco: [llength $new_cells] cells added, $moved_loads output buffer pins moved to the select"

@@ -3,7 +3,11 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it and worked concrete cases through it. A second
-review of the plan followed and added cases 20 to 23. Each row gives the
+review of the plan followed and added cases 20 to 23. The shadow mode of
+release 1.1 was reviewed in the same way against the specification and the
+interface, with a small simulation of the RX ports, the sequencer and the
+output buffer with the select added, and added cases 24 to 28; it found no
+case in which an output sample is wrong. Each row gives the
 failing case, its severity, the fix now in the specification and the bench run
 or flow run that covers it. Bench runs are named as in the verification plan.
 
@@ -169,3 +173,42 @@ or flow run that covers it. Bench runs are named as in the verification plan.
      - An offered output keeps ``rxo_tvalid`` and its data until taken; only new
        slots are held.
      - ``switch`` with backpressure; the bench's stream protocol assertion
+   * - 24
+     - A SHADOW write while ``rxo_tready`` is held low: the interface let a
+       sample already in the output buffer take the new value, so
+       ``rxo_tdata`` could change while valid, against the stream rules.
+     - moderate
+     - A sample keeps the value it entered the output buffer with; samples
+       not yet in the buffer switch once, at a free point.
+     - ``shadow`` (writes under 30% backpressure; the bench's check that
+       ``rxo_tdata`` holds while valid)
+   * - 25
+     - A sample accepted just before a clock switch is seen: the clocking
+       text said the block issues no new output sample during the hold, but
+       that sample completes its slot and is offered at s+4.
+     - minor
+     - The clocking text now says that no new stream sample is accepted and
+       that a sample already accepted completes its slot.
+     - ``switch``
+   * - 26
+     - A SHADOW write during traffic matched both the SHADOW row and the
+       general register-write row of the concurrent-requests table.
+     - minor
+     - The general row now covers the other register fields only.
+     - ``shadow``
+   * - 27
+     - The slot table put the RX sample in a crossing register at s+2 and the
+       LMS engine's input at s+4; the RTL holds e(n) in the crossing register
+       at s+2 and in the multipliers' input stage at s+2, so the new path from
+       the RX port register to the output buffer had no stated budget.
+     - minor
+     - Slot table corrected; the release 1.1 paragraph of the canceller
+       section states the new path.
+     - sign-off timing of release 1.1 (``runs/shadow_eco.rst``)
+   * - 28
+     - The port table still called ``rxo_tdata`` the cleaned sample, and the
+       scan section spoke of 15 core chains of equal length, while the ECO
+       puts SHADOW's register on one chain.
+     - minor
+     - Both texts corrected: the chains differ by at most one cell.
+     - ``make shadow-scan-shift``

@@ -91,6 +91,19 @@ from a sample that is not specified. The training reference in capture memory
 1 is overwritten by each calibration, so software reloads it before the next
 training run.
 
+Shadow mode
+-----------
+
+Release 1.1 adds ``CTRL.SHADOW``. With it set, the RX output carries the RX
+input samples unchanged while the canceller, its adaptation, training and
+calibration run as usual, so software can train and calibrate in the
+background and then clear ``SHADOW`` to put the cleaned samples on the output.
+The switch needs no hold of the streams: each output sample is whole, and every
+sample accepted after the AHB write of ``CTRL`` has ended takes the new
+setting. ``CTRL`` also holds ``ADAPT``, ``CAL_TERM`` and the two start bits, so
+software writes ``SHADOW`` with the other fields it means to keep and with both
+start bits at 0.
+
 Hand-off views
 --------------
 

@@ -23,7 +23,8 @@ obs_tready        out    1      core
 rxi_tdata         in     32     core     RX sample
 rxi_tvalid        in     1      core
 rxi_tready        out    1      core
-rxo_tdata         out    32     core     cleaned RX sample
+rxo_tdata         out    32     core     cleaned RX sample, or the RX sample
+                                         while ``CTRL.SHADOW`` is 1 (release 1.1)
 rxo_tvalid        out    1      core
 rxo_tready        in     1      core
 hsel              in     1      HCLK
@@ -124,10 +125,11 @@ release 1.0.
 
 Each output sample is either the cleaned sample or the RX sample, I and Q
 alike. A sample takes the value of ``SHADOW`` that holds in cycle ``s + 3`` of
-its slot, in which it enters the output buffer. Every RX sample whose handshake
-follows the end of the AHB write of ``SHADOW`` therefore takes the new value,
-and samples already in the pipeline or the output buffer keep the old one or
-take the new one, order free.
+its slot, in which it enters the output buffer, and keeps it in the buffer.
+Every RX sample whose handshake follows the end of the AHB write of ``SHADOW``
+therefore takes the new value. Of the samples accepted before the write ended
+and not yet in the output buffer, the earlier ones keep the old value and the
+later ones take the new one, where the split is free.
 
 Capture memory words hold two samples, so a write of one sample reads the word,
 replaces its half and writes it back. A capture access while ``CAL_BUSY`` or
@@ -154,9 +156,12 @@ while either is busy
 AHB write of ``CTRL.SHADOW`` during         each output sample is whole,
 traffic                                     cleaned or RX; samples whose RX
                                             handshake follows the write's end
-                                            take the new value, earlier ones
-                                            either value, order free
-A register write and a slot                 the new value applies from a
+                                            take the new value, samples in the
+                                            output buffer keep the old one, and
+                                            those in between switch once at a
+                                            free point
+A write of any other register field and a   the new value applies from a
+slot
                                             sample that is not specified;
                                             write datapath registers while
                                             the streams are held

@@ -210,6 +210,10 @@ of ``e(n)``. The select sits between the residual register and the output
 buffer, in cycle ``s + 3``, where the RX port register still holds ``r(n)``
 because the next RX sample is accepted no earlier than ``s + 5``. The residual
 register, the LMS engine's input and the calibration capture are not affected.
+The change adds one path, from the RX port register through the select
+(``AO22x1``) to the output buffer's head and spare registers near the east
+edge, which has the whole cycle less the registers' own delays, like every
+register-to-register path of the core.
 
 LMS engine
 ~~~~~~~~~~
@@ -288,11 +292,12 @@ Cycle      Event
 s          RX handshake
 s + 1      RX sample in the west port register; slot pulse;
            history read issued for basis sample n + 8
-s + 2      RX sample in the crossing register; canceller products
-           for est(n + 2) issued in cycles s + 2 to s + 5
-s + 3      residual e(n) registered
-s + 4      e(n) in the east port register, ``rxo_tvalid`` high;
-           residual and regressor in the LMS engine's input register
+s + 2      e(n) in the crossing register; e(n) and its regressor in
+           the input stage of the LMS engine's multipliers; canceller
+           products for est(n + 2) issued in cycles s + 2 to s + 5
+s + 3      e(n) in the residual register and pushed into the RX
+           output buffer
+s + 4      e(n) in the east port register, ``rxo_tvalid`` high
 s + 7      step from e(n) held in the coefficient register
 =========  =========================================================
 
@@ -357,7 +362,8 @@ other side's enable rises once that is seen on its own clock. The core logic is
 not reset and keeps its state while the clock is stopped. From the moment the
 core sees ``clk_sel`` change (through a two-stage synchronizer on the core
 clock) until the new clock has run 16 cycles, the block holds ``obs_tready``
-and ``rxi_tready`` low, issues no new output sample and the bridge waits. An
+and ``rxi_tready`` low, accepts no new stream sample and the bridge waits. A
+sample already accepted completes its slot and is offered at ``s + 4``. An
 output sample already offered stays on ``rxo_tdata`` with ``rxo_tvalid`` high
 until it is taken. Both clocks must run whenever ``rst_n`` changes or
 ``clk_sel`` changes.
@@ -426,7 +432,7 @@ Scan
 
 In scan shift every core flop is clocked by SCAN_CLK through the core select,
 and the HCLK-domain flops through the HCLK test select. About 10,000 flops form
-15 core chains of equal length and one HCLK chain. Chains are stitched by
+15 core chains whose lengths differ by at most one cell, and one HCLK chain. Chains are stitched by
 placement after flops are swapped to ``SDFHx1``, whose only output is ``QN``,
 so each chain inverts between scan cells. ``scan_out[i]`` is the last cell of
 chain ``i`` ANDed with ``scan_mode``. Reset synchronizers, the clock-mux enable

@@ -35,7 +35,9 @@ SRAM clock pins see 271.7 to 325.5 ps in mode A (mean 291.1 ps) and 274.3 to
 (mean 102.8 ps). The latest pin in both modes is an SRAM clock pin, whose
 figure rests on the SRAM's typical-only model; the registers alone reach
 317.5 ps (mode A) and 320.0 ps (mode B). The figures per pin group are in
-``doc/insertion_delay.rst``.
+``doc/insertion_delay.rst``. Release 1.1 (run 15) reads the same extremes and
+means within 0.1 ps (``doc/release_1.1/insertion_delay.rst``), so the
+neighbors' balance holds for both releases.
 
 =================  ==============  ==============  ================================
 Interface          Mode A          Mode B          Direction

@@ -46,6 +46,12 @@ File             Bytes        SHA-256
 ``hic_pg.v``     41,230,005   147b14b36b6d749e289aded58a007a4d121357e1c3569f1633aa34db121e8d38
 ===============  ===========  ================================================================
 
+The GDS and the SPEF of release 1.0 carry the dates on which they were
+written (the GDS library and structure dates, the SPEF ``*DATE``), so a
+rebuild gives other checksums for those two files. Their checksums above name
+the delivered files only. The netlists and the committed LEF, Liberty and SDC
+views rebuild to the same content.
+
 Results
 -------
 
@@ -79,3 +85,71 @@ Open items
   an SRAM clock pin (325.5 ps func_A).
 - Mutant 6 (the bridge's capture held at 1) survives; ``doc/verification.rst``
   gives the reason.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``CTRL.SHADOW`` as a functional ECO on release 1.0's routed
+database (``runs/shadow_eco.rst``). It is run 15: ``make shadow-views`` at
+commit 3586eac on run 14's build, 12 threads, and ``make signoff-shadow
+SIGNOFF_FLAGS=--record`` at commit 0aeeefd (SIGNOFF PASS, 31 checks passed;
+antenna and levels do not apply, and record wrote the figures), whose own
+checks passed. ``signoff run signoff/hic.toml`` on release 1.0's database at
+that commit still passes.
+
+=========================================  ==============================================  ================================
+Deliverable                                Path                                            Built by
+=========================================  ==============================================  ================================
+Layout                                     ``build/hic_shadow/views/hic.gds``              ``make shadow-views``
+Abstract                                   ``views/release_1.1/hic.lef``                   ``make shadow-handoff-views``
+Netlist, without and with supplies         ``build/hic_shadow/views/hic.v``, ``hic_pg.v``  ``make shadow-views``
+Parasitics (OpenRCX, one corner)           ``build/hic_shadow/views/hic.spef``             ``make shadow-views``
+Timing models, each mode at SS, TT, FF     ``views/release_1.1/hic_MODE_CORNER.lib``       ``make shadow-handoff-views``
+Constraints, each mode and corner          ``views/release_1.1/hic_MODE_CORNER.sdc``       ``make shadow-handoff-views``
+Pin order                                  ``doc/release_1.1/pin_order.rst``               ``make shadow-pin-order``
+Insertion-delay report                     ``doc/release_1.1/insertion_delay.rst``         ``make shadow-insertion-report``
+=========================================  ==============================================  ================================
+
+The ports, pins and outline are release 1.0's, and the LEF is the same file.
+The GDS and SPEF of release 1.1 are written with their dates set to zero
+(``scripts/fixed_dates.py``), so that a rebuild gives the same bytes: the
+final stage and the GDS stream run a second time on run 15's ECO database,
+in another folder, gave the same SHA-256 for both. Their SHA-256 from run 15
+(``make shadow-view-checksums``):
+
+===============  ===========  ================================================================
+File             Bytes        SHA-256
+===============  ===========  ================================================================
+``hic.gds``      132,987,734  95f3411ff0489db112719672356fc9bee1d4c4b988e76722eab9388cb056c09a
+``hic.spef``     135,508,843  03cda3b1c6ebf2d94756feededa98a58370a1fe58a906a36e43dfb3489940e13
+``hic.v``        28,011,321   15eb94c2143fcc47dd9917064e03dacff6990b8a914dd409a63056243e3cfab0
+``hic_pg.v``     41,226,099   cac8507d517919c9f0826f3959df0008cde515c4de84fab09c23d777a0cba44a
+===============  ===========  ================================================================
+
+================================  ==========  =================================================================
+Result                            Limit       Run 15
+================================  ==========  =================================================================
+setup at SS, func_A               0           +13.5 ps
+setup at SS, func_B               0           +135.1 ps
+setup at SS, scan_shift           0           +192.7 ps
+hold, every mode                  0           +3.9 ps at FF, +9.4 ps at TT, +17.8 ps at SS
+insertion, func_A / func_B        350 ps      325.5 / 328.0 ps (``doc/release_1.1/insertion_delay.rst``)
+skew within the core clock        80 ps       53.8 ps
+mode difference, port registers   25 ps       2.6 ps
+shortest phase, muxed clock       400 ps      400.9 ps (high phase, FF, static timing); func_B 500.8 ps
+cells added                       160         45 (goal: twice the estimate of 80 cells)
+nets rerouted                     4,300       252 (goal: 5% of the signal nets)
+================================  ==========  =================================================================
+
+Open items of release 1.1:
+
+- Setup in func_A is +13.5 ps, against +26.9 ps in release 1.0, on release
+  1.0's own reset path to ``u_history.lead[23]``, whose 45-pin reset net the
+  SHADOW register joined and the ECO routed again.
+- ``make release-1.1`` has not been run in one piece from a clean checkout.
+- The shadow run accepts either value for every sample not yet taken at a
+  SHADOW write, which is looser than the interface, where samples already in
+  the output buffer keep the old value.
+- The items of release 1.0 above stand for release 1.1 as well: the 0.9 ps
+  duty margin (400.9 ps again), the estimates through the SRAMs and mutant 6.
+

@@ -456,3 +456,37 @@ gate or SRAM clock pin below the core clock select sees an odd number of
 inverters, since the upper tree carries the clock inverted. Seen to fail on the
 tree of commit 7e484ee with one leaf buffer swapped for an inverter (9 of
 10,960 clock pins).
+
+Release 1.1
+-----------
+
+Release 1.1 is verified from the patched copy in ``build/hic_shadow/src``
+(``make shadow-src``) with ``signoff/hic_shadow.toml``. Its bench has the
+eleven runs of release 1.0 other than ``registers`` and the run ``shadow``,
+which begins with the register-map sequence of ``registers``, since release
+1.0's case reads CTRL bit 2 as 0 and cannot change. ``shadow`` sets and clears
+``SHADOW`` three times in traffic in mode A under 30% random backpressure, then
+trains and calibrates with ``SHADOW`` at 1 and reads the coefficients, the
+delay and the gain back, then switches to mode B with ``SHADOW`` still at 1 and
+toggles it three times more. Each output is compared with the model's cleaned
+sample (``expect.hex``) or the RX sample (``shadow.hex``). A sample whose RX
+handshake follows the end of the ``CTRL`` write must take the new value; a
+sample not yet taken when the write starts may take either whole value and
+nothing else. That is looser than the interface, under which a sample already
+in the output buffer keeps the old value; the bench's check that
+``rxo_tdata`` holds while ``rxo_tvalid`` is high covers only the port register.
+The bench sees only the end of the AHB write, so a select that lags by up to
+about 20 core cycles passes.
+
+``model/test_model.py`` of the copy runs one session of tracking, training and
+two calibration rounds with ``SHADOW`` at 0 and at 1 and requires the same
+coefficients, delay, gain and capture memories, and checks that the output
+equals the RX input while ``SHADOW`` is 1. ``make shadow-vectors`` regenerates
+``tests/cases/shadow`` from the copy and fails on any difference; it was seen
+to fail on a committed case with one digit changed.
+
+Four faults planted in the new lines fail the bench (``[[fault]]`` in
+``signoff/hic_shadow.toml``): the select inverted, ``SHADOW`` written from bit
+3, CTRL bit 2 read as 0, and only the Q half selected. Of the 30 mutants of
+run 15's sign-off, one lies in the new lines (``output_sample[10]`` stuck at
+1) and is caught; the survivor is mutant 6 of release 1.0.

@@ -180,3 +180,14 @@ record below the table.
      - 0
      - 0
      - 85,733 cells, SLVT 2.9%, 55.7%
+   * - 15 :doc:`shadow_eco`
+     - 3586eac, 0aeeefd
+     - release 1.1: shadow ECO on run 14, views; ``make signoff-shadow`` with
+       ``--record``
+     - +13.5 (sign-off)
+     - 0.0
+     - +135.1 (sign-off)
+     - +3.9 (all modes, sign-off)
+     - 0
+     - 0
+     - 85,778 cells, SLVT 2.9%, 55.8%

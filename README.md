@@ -4,6 +4,8 @@
 
 The block is implemented flat in ASAP7 at 1,228.8 MHz (mode A), with mode B (983.04 MHz) and scan shift on the same layout. It holds about 80,000 synthesized cells and six `fakeram_256x64` macros. Release 1.0 is run 14 (`runs/insertion.rst`, `doc/release.rst`): `make views` on commit cbf0b5c in a clean clone, 12 threads, and `make signoff SIGNOFF_FLAGS=--record` on its build at commit a97799b, which adds only the committed views, reports and records; its whole sign-off ends SIGNOFF PASS and the project's own checks pass, and `signoff run signoff/hic.toml -j 12 --release` on the same build, in a clean checkout of commit f1c3ade, ends SIGNOFF PASS (31 checks passed; frozen, antenna and levels do not apply). Every requirement is met there, the duty cycle of the muxed clock with 0.9 ps to spare.
 
+Release 1.1 adds a shadow mode (`CTRL.SHADOW`): the RX output carries the RX input samples unchanged while the canceller, its adaptation, training and calibration run, so software can train and calibrate in the background and then switch the canceller into the path. It is a functional ECO on release 1.0's routed database (run 15, `runs/shadow_eco.rst`): the RTL, model and bench changes are patches in `eco/shadow/`, release 1.0 still builds from the unchanged sources, and `signoff run signoff/hic_shadow.toml` ends SIGNOFF PASS in func_A, func_B and scan_shift.
+
 ![Routed layout of hic](doc/images/hic_layout.png)
 
 Routed database of run 14 (commit cbf0b5c): flops coloured by unit (equalizer blue, history cyan, interpolator green, basis olive, canceller red, LMS engine orange, calibration purple, registers and bridge brown, sequencer pink), other cells grey, macros outlined; fillers and taps are not drawn. The history macros are on the west side and the capture memories in the south-east corner. Drawn by `make picture` (`scripts/layout_picture.tcl` and `scripts/layout_picture.py`).
@@ -36,6 +38,35 @@ Figures name the run that made them. Timing is at SS (0.63 V, 100 C) with 5% OCV
 
 Run 14 is `make views` on commit cbf0b5c in a clean clone, 12 threads: synthesis and placement from an empty build folder at commit a938692, whose flow inputs are the same (its placed database equals run 13's byte for byte), and the stages from the clock tree on at cbf0b5c. `make signoff SIGNOFF_FLAGS=--record` on its build at commit a97799b ran the whole sign-off and the own checks, which passed; `signoff run signoff/hic.toml -j 12 --release` on the same build, in a clean checkout of commit f1c3ade, ends SIGNOFF PASS (31 checks passed; frozen, antenna and levels do not apply) (`doc/release.rst`). The bench figures (5.00, 8.00 and 4 cycles), coverage and mutants are from the same sign-off.
 
+## Release 1.1: shadow mode
+
+`eco/shadow/rtl.patch` adds the SHADOW bit, its read-back and a 32-bit select between the residual register and the RX output buffer. `eco/shadow/eco.tcl` makes the same change on release 1.0's routed database (`build/hic/final.odb`): 39 cells by name (the register on scan chain 6, clocked from CAL_TERM's register-tree leaf, its write and read-back gates, the select inverter and 32 `AO22x1`), a repair round, and a detailed route of the changed nets alone. Release 1.0's cells keep their places. The sign-off configuration `signoff/hic_shadow.toml` includes the same locked limits, names the patched RTL and bench (`eco/shadow/design.json`), proves the ECO's netlist against the patched RTL's synthesis, and holds the layout to release 1.0's with a `[frozen]` table (ports, pins, pin order, outline, placement). The bench gains the run `shadow`, and the register-map checks of `registers` move into it, since release 1.0's case reads CTRL bit 2 as 0.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Clock, mode A | 813.8 ps | setup WNS +13.5 ps at SS | run 15, `make signoff-shadow` (`signoff run signoff/hic_shadow.toml --record`) |
+| Clock, mode B | 1,017.3 ps | setup WNS +135.1 ps at SS | run 15, same |
+| Scan shift | 100 MHz | setup WNS +192.7 ps at SS | run 15, same |
+| Hold, every mode | slack ≥ 0 | +3.9 ps at FF, +9.4 ps at TT, +17.8 ps at SS | run 15, same |
+| Throughput and latency | 5 and 8 cycles, 5 cycles | 5.00, 8.00, 4 | run 15, bench `workload`, `mode_b` |
+| Clock insertion delay | 350 ps | 325.5 ps func_A, 328.0 ps func_B (SRAM clock pin, estimate) | run 15, `make shadow-clock-report`, `doc/release_1.1/insertion_delay.rst` |
+| Skew, mode difference | 80 ps, 25 ps | 53.8 ps, 2.6 ps | run 15, `make shadow-clock-report` |
+| Shortest phase of the muxed clock | 400 ps | func_A high 401.7 / 401.3 / 400.9 ps at SS / TT / FF, func_B 500.8 ps | run 15, `make shadow-clock-duty` |
+| Cells added (goal: twice the estimate of 80) | 160 | 45 | run 15, sign-off `frozen` |
+| Nets rerouted (goal: 5% of the signal nets) | 4,300 | 252 (132 routed by the ECO, the rest moved by the router around them) | run 15, sign-off `frozen` |
+| Released cells moved or removed | 0 | 0; 4 swapped to SLVT in place | run 15, sign-off `frozen` |
+| Routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass | run 15 |
+| Static IR drop | 3% per rail | VDD 1.37%, VSS 2.06% (estimate) | run 15 |
+| Coverage, mutants | 90%, 85% | 100% of lines and branches; 29 of 30 mutants, 28 by the bench alone; the draw's one mutant in the new lines is caught; four planted faults in the new lines fail the bench | run 15 |
+
+Run 15 is `make shadow-views` at commit 3586eac on run 14's build, 12 threads, and `make signoff-shadow SIGNOFF_FLAGS=--record` at commit 0aeeefd, which adds only the committed views and reports; its own checks (clock report, clock duty, routed floorplan and scan check, scan shift through all 16 chains of the ECO's netlist, four-state and clock switch on the patched RTL) pass. The GDS and SPEF of release 1.1 carry no dates, so a rebuild gives the same bytes (`doc/release.rst`). `signoff run signoff/hic.toml` on release 1.0's database at the same commit passes as before.
+
+Open for release 1.1:
+
+- Setup in func_A fell from +26.9 ps to +13.5 ps at SS. The worst path is release 1.0's own, from the core reset's last stage to `u_history.lead[23]`: the SHADOW register's hold gate joined the 45-pin reset net `net4480`, which was routed again. A later ECO should take the reset from a net with few pins near the register.
+- `make release-1.1` (release 1.0's `make signoff`, then `make signoff-shadow`) was not run in one piece from a clean checkout. Run 15 ran the ECO and its sign-off on run 14's build.
+- The shadow run checks the whole-sample rule more loosely than the interface states: it accepts either value for every sample not yet taken when a write starts, samples already in the output buffer included (`doc/verification.rst`).
+
 ## Status
 
 Closed: the specification and interface, the review table, the bit-exact model and its cases, the RTL at full size (frozen), the bench (12 runs, all passing; with the clock-switch and step-timing benches, all lines and branches covered and 29 of 30 mutants caught, 28 by the bench alone), the constraints for the three modes, the flow from synthesis to the GDS and the hand-off views, and the timing closure: run 14's whole sign-off passes every check in all three modes, its clock report meets the insertion, skew and mode-difference limits, and its muxed clock keeps every phase at 400 ps or longer. `signoff/pending` has no rows.
@@ -44,7 +75,7 @@ Open:
 
 - The duty-cycle margin is small: 0.9 ps on the high phase at FF (400.9 ps), at the delay line's registers, whose clock gate now hangs on the register tree behind an inverter (`runs/insertion.rst`). Static timing and the SDF simulation agree within 0.2 ps.
 - Release 1.0 was built in two steps, not by one `make signoff` from an empty build folder: synthesis and placement at commit a938692, the rest at cbf0b5c, which changes only the tree stage and the Makefile's thread count (`doc/release.rst`).
-- The ECO routes every net again along its guides, since routing only the changed nets left markers standing on this block (`runs/closing.rst`).
+- Release 1.0's ECO routes every net again along its guides, since routing only the changed nets left markers standing (`runs/closing.rst`). Their cause, the non-default rule of the kept clock nets, was found on release 1.1's ECO, which routes only the changed nets (`runs/shadow_eco.rst`).
 - Hold is +3.8 ps at FF, the smallest margin of the sign-off.
 - Mutant 6 (the bridge's capture held at 1) survives; `doc/verification.rst` gives the reason.
 
@@ -54,7 +85,7 @@ RTL is frozen since commit e0f62e3: a later RTL change needs a reason from a rep
 
 Required tools: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with NumPy, GNU make, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the model's self-test, regenerates the cases and tables and checks them against the committed ones, runs `signoff run signoff/hic.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check, `signoff run signoff/hic.toml --early build/hic/place.odb` and the three simulations below, and ends with a line `N passed, N failed`.
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the model's self-test, regenerates the cases and tables and checks them against the committed ones, runs `signoff run signoff/hic.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check, `signoff run signoff/hic.toml --early build/hic/place.odb` and the three simulations below, then the same model test, case check and bench checks for release 1.1 on the patched copy (`make shadow-model-test shadow-vectors shadow-bench`), and ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds every stage from the checkout to the GDS and the hand-off views, runs `signoff run signoff/hic.toml` whole, and then the project's own checks (`clock-report`, `clock-duty`, `check-routed`, `sim-scan-shift-routed`, `sim-four-state`, `sim-clock-switch`); it fails when any of them fails. The Makefile pins 12 threads (`THREADS`), since placement and repair repeat exactly only at one thread count. On this machine at 12 threads, run 14 took 2 h 49 min in three pieces (34.8 GB peak): 21 minutes from synthesis to the placed database (`make place`), 113 minutes from the clock tree to the views (`make views`; 41 of them in detailed route and 39 in the ECO with its full route), and 35 minutes for `make signoff` on that build (the final timing reports, the sign-off run and the own checks).
 
@@ -76,6 +107,11 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It run
 | `make sim-clock-switch-sdf` | the routed clock path with SDF in Icarus, each corner |
 | `make insertion-report`, `make pin-order` | write `doc/insertion_delay.rst` and `doc/pin_order.rst` from the routed database |
 | `make check-views-sdc` | reads the stand-alone hand-off SDC files and compares their port slacks with the mode SDC |
+| `make shadow-src`, `make shadow-synth` | the patched copy of the RTL, model and bench in `build/hic_shadow/src/`, and its synthesis for the equivalence proof |
+| `make shadow-views` | release 1.1: the ECO on `build/hic/final.odb`, fill, SPEF, GDS and the hand-off views in `build/hic_shadow/` |
+| `make signoff-shadow` | `signoff run signoff/hic_shadow.toml` and the own checks on the ECO's database and the patched RTL |
+| `make release-1.1` | `make signoff`, then `make signoff-shadow` |
+| `make shadow-handoff-views`, `make shadow-insertion-report`, `make shadow-pin-order` | release 1.1's views in `views/release_1.1/`, and its reports in `doc/release_1.1/` |
 
 `build/` may be a link to a cache folder; everything in it is rebuilt from committed files.
 
@@ -92,4 +128,6 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It run
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the ECO stage and the hand-off views |
 | `scripts/` | floorplan and clock checks, layout picture, CI steps |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `eco/shadow/` | release 1.1: the RTL, model and bench patches, the design description of the patched copy, and the ECO script |
+| `views/release_1.1/`, `doc/release_1.1/` | release 1.1's hand-off views and reports; release 1.0's stay in `views/` and `doc/` |
 | `runs/` | the run table, the records of the runs that decided something, and `signoff.csv`, the figures that sign-off holds later runs to |

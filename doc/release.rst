@@ -94,8 +94,13 @@ database (``runs/shadow_eco.rst``). It is run 15: ``make shadow-views`` at
 commit 3586eac on run 14's build, 12 threads, and ``make signoff-shadow
 SIGNOFF_FLAGS=--record`` at commit 0aeeefd (SIGNOFF PASS, 31 checks passed;
 antenna and levels do not apply, and record wrote the figures), whose own
-checks passed. ``signoff run signoff/hic.toml`` on release 1.0's database at
-that commit still passes.
+checks passed. ``signoff run signoff/hic.toml -j 12`` on release 1.0's
+database at commit bce52a3 still passes (31 checks, record included).
+``signoff run signoff/hic_shadow.toml -j 12 --release`` on run 15's build, in
+a clean checkout of commit 7565e21 (the commit that records these figures),
+ended ``SIGNOFF PASS hic_shadow: 32 passed; not applicable: antenna, levels``
+in about 29 minutes, record included (19 of 19 figures within their bounds).
+Release 1.1 is signed off in func_A, func_B and scan_shift.
 
 =========================================  ==============================================  ================================
 Deliverable                                Path                                            Built by

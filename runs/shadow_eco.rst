@@ -175,6 +175,12 @@ to the LMS product register. Both met timing, and no further round was run.
 A later ECO should take the reset from a net with few pins near the
 register, or through a buffer of its own.
 
+``signoff run signoff/hic.toml -j 12`` on run 14's database at commit
+bce52a3 ended ``SIGNOFF PASS hic: 31 passed``, so release 1.0 stands beside
+it. ``signoff run signoff/hic_shadow.toml -j 12 --release`` on run 15's build,
+in a clean checkout of commit 7565e21, ended ``SIGNOFF PASS hic_shadow: 32
+passed; not applicable: antenna, levels``, record 19 of 19.
+
 Not done
 --------
 

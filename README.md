@@ -59,7 +59,7 @@ Run 14 is `make views` on commit cbf0b5c in a clean clone, 12 threads: synthesis
 | Static IR drop | 3% per rail | VDD 1.37%, VSS 2.06% (estimate) | run 15 |
 | Coverage, mutants | 90%, 85% | 100% of lines and branches; 29 of 30 mutants, 28 by the bench alone; the draw's one mutant in the new lines is caught; four planted faults in the new lines fail the bench | run 15 |
 
-Run 15 is `make shadow-views` at commit 3586eac on run 14's build, 12 threads, and `make signoff-shadow SIGNOFF_FLAGS=--record` at commit 0aeeefd, which adds only the committed views and reports; its own checks (clock report, clock duty, routed floorplan and scan check, scan shift through all 16 chains of the ECO's netlist, four-state and clock switch on the patched RTL) pass. The GDS and SPEF of release 1.1 carry no dates, so a rebuild gives the same bytes (`doc/release.rst`). `signoff run signoff/hic.toml` on release 1.0's database at the same commit passes as before.
+Run 15 is `make shadow-views` at commit 3586eac on run 14's build, 12 threads, and `make signoff-shadow SIGNOFF_FLAGS=--record` at commit 0aeeefd, which adds only the committed views and reports; its own checks (clock report, clock duty, routed floorplan and scan check, scan shift through all 16 chains of the ECO's netlist, four-state and clock switch on the patched RTL) pass. The GDS and SPEF of release 1.1 carry no dates, so a rebuild gives the same bytes (`doc/release.rst`). `signoff run signoff/hic.toml -j 12` on release 1.0's database at commit bce52a3 passes as before (31 checks, record included). `signoff run signoff/hic_shadow.toml -j 12 --release` on run 15's build, in a clean checkout of commit 7565e21, ends `SIGNOFF PASS hic_shadow: 32 passed; not applicable: antenna, levels` (record 19 of 19): release 1.1 is signed off in func_A, func_B and scan_shift.
 
 Open for release 1.1:
 

@@ -18,20 +18,20 @@ checkout of commit f1c3ade (the commit that records these figures), ended
 Deliverables
 ------------
 
-=========================================  ======================================  ==============================
-Deliverable                                Path                                    Built by
-=========================================  ======================================  ==============================
-Layout                                     ``build/hic/views/hic.gds``             ``make views``
-Abstract                                   ``views/hic.lef``                       ``make views``, ``make handoff-views``
-Netlist, without and with supplies         ``build/hic/views/hic.v``, ``hic_pg.v``  ``make views``
-Parasitics (OpenRCX, one corner)           ``build/hic/views/hic.spef``            ``make views``
-Timing models, each mode at SS, TT, FF     ``views/hic_MODE_CORNER.lib``           ``make views``, ``make handoff-views``
-Constraints, each mode and corner          ``views/hic_MODE_CORNER.sdc``           ``make views``, ``make handoff-views``
-Pin order                                  ``doc/pin_order.rst``                   ``make pin-order``
-Insertion-delay report                     ``doc/insertion_delay.rst``             ``make insertion-report``
-A-B-A clock switch                         ``tests/clock_switch/``                 ``make sim-clock-switch``, ``make sim-clock-switch-sdf``
+=========================================  ========================================  ==============================
+Deliverable                                Path                                      Built by
+=========================================  ========================================  ==============================
+Layout                                     ``build/hic/views/hic.gds``               ``make views``
+Abstract                                   ``views/hic.lef``                         ``make views``, ``make handoff-views``
+Netlist, without and with supplies         ``build/hic/views/hic.v``, ``hic_pg.v``   ``make views``
+Parasitics (OpenRCX, one corner)           ``build/hic/views/hic.spef``              ``make views``
+Timing models, each mode at SS, TT, FF     ``views/hic_MODE_CORNER.lib``             ``make views``, ``make handoff-views``
+Constraints, each mode and corner          ``views/hic_MODE_CORNER.sdc``             ``make views``, ``make handoff-views``
+Pin order                                  ``doc/pin_order.rst``                     ``make pin-order``
+Insertion-delay report                     ``doc/insertion_delay.rst``               ``make insertion-report``
+A-B-A clock switch                         ``tests/clock_switch/``                   ``make sim-clock-switch``, ``make sim-clock-switch-sdf``
 Integration notes                          ``doc/integration.rst``
-=========================================  ======================================  ==============================
+=========================================  ========================================  ==============================
 
 Sign-off holds the committed LEF and Liberty views to the rebuilt ones
 (``[[rebuilt]]`` in ``signoff/hic.toml``). The large views stay in the build

@@ -82,10 +82,10 @@ cts          before repair setup -15.6 ps (run 10: -152.5 ps); after          33
              setup +21.4, hold +4.2 ps with 3,602 hold buffers (run 10: 37,
              stopped at -116 ps); 84,848 cells, SLVT 2.9%
 shift_hold   437 hold buffers, shift hold +5.0 ps                             59 s, 2.0 GB
-grt          no overflow (M2 42%, M3 34%); setup +20.4, hold +5.0 ps,          226 s, 3.3 GB
+grt          no overflow (M2 42%, M3 34%); setup +20.4, hold +5.0 ps,         226 s, 3.3 GB
              419 hold buffers; 85,706 cells
 route        19,012 markers in the first pass, 0 at the end                   2,566 s, 29.4 GB
-ECO          shift session: hold in shift -6.1 ps before, 441 new or        147 s, 3.4 GB
+ECO          shift session: hold in shift -6.1 ps before, 441 new or          147 s, 3.4 GB
              resized cells; main session: setup +12.1, hold -11.4 ps on
              the extraction before, 34 new or resized cells, 1,449 nets
              to route; first pass 7,433 markers, 867 after the next

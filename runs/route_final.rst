@@ -5,14 +5,14 @@ The chain from the tree to the GDS ran on 8 threads at commit 5c7b5e1. Figures
 come from each stage's log and from ``build/hic/final_*.rpt``, which reads the
 OpenRCX parasitics of the routed database at SS and FF.
 
-============  ================  ===========  ===============  ===================  ================
-Stage         func_A WNS / TNS  func_B WNS   scan_shift WNS   Hold (A / B / shift) Time, peak
-============  ================  ===========  ===============  ===================  ================
-cts, repaired −2.0 / −2.0       +94.5        +298.9           +2.5 / +2.5 / −114.0 248 s, 2.5 GB
-shift_hold                                                    shift +5.0           64 s, 2.0 GB
-grt, repaired +0.25 / 0                                       +4.8                 231 s, 3.2 GB
-final         −6.9 / −9.7       +116.9       +687.8           +2.0 / +2.0 / −6.0
-============  ================  ===========  ===============  ===================  ================
+=============  ================  ===========  ===============  ====================  ================
+Stage          func_A WNS / TNS  func_B WNS   scan_shift WNS   Hold (A / B / shift)  Time, peak
+=============  ================  ===========  ===============  ====================  ================
+cts, repaired  −2.0 / −2.0       +94.5        +298.9           +2.5 / +2.5 / −114.0  248 s, 2.5 GB
+shift_hold                                                     shift +5.0            64 s, 2.0 GB
+grt, repaired  +0.25 / 0                                       +4.8                  231 s, 3.2 GB
+final          −6.9 / −9.7       +116.9       +687.8           +2.0 / +2.0 / −6.0
+=============  ================  ===========  ===============  ====================  ================
 
 Global routing had no overflow, with M2 at 43% and M3 at 34% of their
 resources. The detailed route took 3,038 s at 31.1 GB peak. Its violations fell

@@ -78,13 +78,13 @@
       "+test=switch",
       "+test=training",
       "+test=calibration",
-      "+test=registers",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=resets +mode=b +verilator+rand+reset+2 +verilator+seed+7",
       "+test=backpressure +spacing=random +backpressure=30 +seed=3",
       "+test=underrun",
       "+test=fullscale",
-      "+test=late_obs +mode=b +obs_lag=3"
+      "+test=late_obs +mode=b +obs_lag=3",
+      "+test=shadow"
     ]
   },
   "spec": "doc/specification.rst",

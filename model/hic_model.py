@@ -45,6 +45,7 @@ CAPTURE1 = 0x1000
 
 ADAPT = 1 << 0
 CAL_TERM = 1 << 1
+SHADOW = 1 << 2
 CAL_START = 1 << 8
 TRAIN_START = 1 << 9
 
@@ -156,6 +157,7 @@ class HicModel:
         # registers
         self.adapt = 0
         self.cal_term = 0
+        self.shadow = 0
         self.mu_cancel = 14
         self.mu_eq = 14
         self.delay = D_MIN
@@ -270,6 +272,8 @@ class HicModel:
             self.pending_step = self.lms_step(n, residual)
         self.forget(n)
         self.rx_count += 1
+        if self.shadow:
+            return pack(r)
         return pack(residual)
 
     def forget(self, n):
@@ -453,7 +457,7 @@ class HicModel:
         if address == ID:
             return ID_VALUE
         if address == CTRL:
-            return self.adapt | (self.cal_term << 1)
+            return self.adapt | (self.cal_term << 1) | (self.shadow << 2)
         if address == STATUS:
             value = self.status
             if self.calibration is not None:
@@ -509,6 +513,7 @@ class HicModel:
         elif address == CTRL:
             self.adapt = data & 1
             self.cal_term = (data >> 1) & 1
+            self.shadow = (data >> 2) & 1
             if data & CAL_START and not self.busy():
                 self.calibration = Calibration(self.rx_count, self.cal_rounds or 1, self.cal_step)
             if data & TRAIN_START and not self.busy():

@@ -1,6 +1,7 @@
 """Hand-computed checks of the model. Run as python3 model/test_model.py."""
 
 import hic_model as hic
+import signals
 import tables
 
 
@@ -83,6 +84,79 @@ def test_lms_step():
     model.mu_cancel = 4
     model.square[0] = (0, 64)
     assert model.lms_step(0, (100, 0)) == (0, (0, -400))
+
+
+def shadow_session(shadow):
+    scenario = signals.Scenario(31, 3000, square=0.5, cube=1.0)
+    obs = scenario.obs
+    rx = scenario.rx
+    mode = hic.SHADOW if shadow else 0
+    model = hic.HicModel(6)
+    model.write(hic.DELAY, 38 | (16 << 16))
+    model.write(hic.GAIN_I, 0x999A)
+    model.write(hic.GAIN_Q, 0x1800)
+    model.write(hic.STEP, 5 | (7 << 8))
+    model.write(hic.NCO2_FREQ, signals.NCO2_FREQ)
+    model.write(hic.NCO3_FREQ, signals.NCO3_FREQ)
+    model.write(hic.CTRL, hic.ADAPT | mode)
+    outputs = model.stream(rx[:400], obs[:400])
+
+    # training with ADAPT at 0, so that no canceller step meets its end
+    model.write(hic.CTRL, mode)
+    model.write(hic.TRAIN_LEN, 64)
+    for i in range(64):
+        model.write(hic.CAPTURE1 + 4 * i, scenario.reference[400 + i])
+    model.write(hic.CTRL, mode | hic.TRAIN_START)
+    outputs += model.stream(rx[400:480], obs[400:480])
+
+    model.write(hic.CAL_CFG, 2 | (32 << 8))
+    model.write(hic.CTRL, hic.ADAPT | mode | hic.CAL_START)
+    outputs += model.stream(rx[480:2600], obs[480:2600])
+    return model, outputs, rx[:2600]
+
+
+def test_shadow_adaptation():
+    # SHADOW changes the output alone, so a run gives the same taps, delay and gain with it set
+    clean, clean_outputs, rx = shadow_session(False)
+    shadow, shadow_outputs, _ = shadow_session(True)
+    addresses = [hic.STATUS, hic.DELAY, hic.GAIN_I, hic.GAIN_Q]
+    addresses += [hic.CANCEL_COEF + 4 * i for i in range(4 * clean.taps)]
+    addresses += [hic.EQ_COEF + 4 * i for i in range(16)]
+    assert [clean.read(a) for a in addresses] == [shadow.read(a) for a in addresses]
+    assert clean.capture == shadow.capture
+    assert clean.read(hic.CTRL) == (hic.OKAY, hic.ADAPT)
+    assert shadow.read(hic.CTRL) == (hic.OKAY, hic.ADAPT | hic.SHADOW)
+
+    # training, calibration and the canceller all moved
+    assert clean.read(hic.STATUS) == (hic.OKAY, hic.CAL_DONE | hic.TRAIN_DONE)
+    assert clean.read(hic.DELAY) != (hic.OKAY, 38 | (16 << 16))
+    assert clean.read(hic.GAIN_I) != (hic.OKAY, 0x999A)
+    assert clean.eq[1] != hic.ZERO
+    assert all(w != hic.ZERO for w in clean.cancel)
+
+    assert shadow_outputs == rx
+    assert sum(a != b for a, b in zip(clean_outputs[400:], rx[400:])) > 2000
+
+
+def test_shadow_output():
+    model = hic.HicModel(6)
+    model.write(hic.CANCEL_COEF, hic.UNIT)
+    rx = [hic.pack((1000 + n, -n)) for n in range(60)]
+    obs = [hic.pack((20000, 10000))] * 60
+    cleaned = model.stream(rx[:30], obs[:30])
+    assert cleaned[20:] != rx[20:30]
+
+    model.write(hic.CTRL, hic.SHADOW)
+    assert model.read(hic.CTRL) == (hic.OKAY, hic.SHADOW)
+    assert model.stream(rx[30:50], obs[30:50]) == rx[30:50]
+    model.write(hic.CTRL, 0)
+    assert model.stream(rx[50:], obs[50:]) != rx[50:]
+
+    # bits above CTRL's fields read 0, and a core reset clears SHADOW
+    model.write(hic.CTRL, 0xFFFFFCFF)
+    assert model.read(hic.CTRL) == (hic.OKAY, hic.ADAPT | hic.CAL_TERM | hic.SHADOW)
+    model.reset_core()
+    assert model.read(hic.CTRL) == (hic.OKAY, 0)
 
 
 def main():

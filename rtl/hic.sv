@@ -102,6 +102,12 @@ module hic #(
   logic switch_hold;
   logic residual_valid;
   logic [31:0] residual;
+  logic shadow;
+  logic [31:0] output_sample;
+
+  // the rx port register holds sample n until cycle s + 5, so it still holds it when e(n) is pushed in
+  // cycle s + 3
+  assign output_sample = shadow ? rx_sample : residual;
 
   hic_axis_in u_obs_port (
     .clk       (clk_core),
@@ -129,7 +135,7 @@ module hic #(
     .clk      (clk_core),
     .reset    (reset),
     .push     (residual_valid),
-    .push_data(residual),
+    .push_data(output_sample),
     .room     (room),
     .tdata    (rxo_tdata),
     .tvalid   (rxo_tvalid),
@@ -446,6 +452,7 @@ module hic #(
     .read_data            (core_read_data),
     .adapt_enable         (adapt_enable),
     .cal_term             (cal_term),
+    .shadow               (shadow),
     .mu_cancel            (mu_cancel),
     .mu_eq                (mu_eq),
     .delay_d              (delay_d),

@@ -15,6 +15,7 @@ module hic_regs #(
 
   output logic adapt_enable,
   output logic cal_term,
+  output logic shadow,
   output logic [4:0] mu_cancel,
   output logic [4:0] mu_eq,
   output logic [10:0] delay_d,
@@ -127,6 +128,7 @@ module hic_regs #(
     if (reset) begin
       adapt <= 1'b0;
       cal_term <= 1'b0;
+      shadow <= 1'b0;
       mu_cancel <= 5'd14;
       mu_eq <= 5'd14;
       nco2_freq <= '0;
@@ -139,6 +141,7 @@ module hic_regs #(
         4'h1: begin
           adapt <= write_data[0];
           cal_term <= write_data[1];
+          shadow <= write_data[2];
         end
         4'h3: begin
           mu_cancel <= write_data[4:0];
@@ -246,7 +249,7 @@ module hic_regs #(
   always_comb begin
     case (address[3:0])
       4'h0: register_word = 32'h48494301;
-      4'h1: register_word = {30'd0, cal_term, adapt};
+      4'h1: register_word = {29'd0, shadow, cal_term, adapt};
       4'h2: register_word = {22'd0, train_busy, cal_busy, 4'd0, train_done, cal_done, clamp, underrun};
       4'h3: register_word = {19'd0, mu_eq, 3'd0, mu_cancel};
       4'h4: register_word = {10'd0, delay_fraction, 5'd0, delay_d};

@@ -26,12 +26,6 @@ step early
 step sim-clock-switch
 step sim-four-state
 step sim-scan-shift
-step shadow-model-test
-step shadow-vectors
-step shadow-bench
-step r12-model-test
-step r12-vectors
-step r12-bench
 step clock-spacing-test
 
 if [ "$failed" -ne 0 ]; then

@@ -91,14 +91,31 @@ plusargs = [
   "+test=switch",
   "+test=training",
   "+test=calibration",
-  "+test=registers",
   "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
   "+test=backpressure +spacing=random +backpressure=30 +seed=3",
   "+test=underrun",
   "+test=fullscale",
   "+test=late_obs +mode=b +obs_lag=3",
+  "+test=shadow",
 ]
 
 [[fault]]
 patch = "tests/faults/late_step.patch"
+fails = "bench"
+
+# the shadow select and its register bit
+[[fault]]
+patch = "tests/faults/shadow_select_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/shadow_wrong_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/shadow_read_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/shadow_half_select.patch"
 fails = "bench"

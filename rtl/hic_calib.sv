@@ -81,8 +81,12 @@ module hic_calib (
         position <= position + 10'd1;
         if (update) begin
           rounds_left <= rounds_left - 8'd1;
-          busy <= ~last_round;
         end
+      end
+      // busy falls with the last round's update of the delay and gain registers, at the edge at which
+      // CAL_DONE is set, so that every STATUS read shows one of them
+      if (done_pulse) begin
+        busy <= 1'b0;
       end
     end
   end

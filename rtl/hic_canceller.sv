@@ -288,7 +288,34 @@ module hic_canceller #(
       assign products_odd[m / 2] = product;
     end
 
-    assign coefficient = select_q_coefficient ? bank[m][47:30] : bank[m][23:6];
+    // the first product cycle reads the bank, and the other three read the word held from it, so that
+    // a write during the slot never splits one estimate between two values of the coefficient
+    logic hold_clock;
+    logic [17:0] held_i;
+    logic [17:0] held_q;
+
+    hic_clock_gate u_hold_gate (
+      .clk      (clk),
+      .enable   (slot_delay[0]),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .gated_clk(hold_clock)
+    );
+
+    always_ff @(posedge hold_clock) begin
+      held_q <= bank[m][47:30];
+      held_i <= bank[m][23:6];
+    end
+
+    always_comb begin
+      if (slot_delay[0]) begin
+        coefficient = bank[m][23:6];
+      end else if (select_q_coefficient) begin
+        coefficient = held_q;
+      end else begin
+        coefficient = held_i;
+      end
+    end
 
     hic_mult u_mult (
       .clk        (clk),

@@ -95,11 +95,9 @@ module hic_oeq (
   always_ff @(posedge clk) begin
     if (reset) begin
       train_busy <= 1'b0;
-      train_done_pulse <= 1'b0;
       position <= '0;
       length <= '0;
     end else begin
-      train_done_pulse <= finish;
       if (train_start && !train_busy && !cal_busy) begin
         train_busy <= 1'b1;
         position <= '1;
@@ -177,6 +175,9 @@ module hic_oeq (
 
   assign step_write = delayed_slot[4] & result_ready;
   assign finish = step_write & (position == length + 10'd2);
+
+  // TRAIN_DONE is set at the edge at which train_busy falls, so that every STATUS read shows one of them
+  assign train_done_pulse = finish;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -290,10 +291,40 @@ module hic_oeq (
   assign use_imag_coefficient = delayed_slot[1] | delayed_slot[3];
 
   for (genvar k = 0; k < 8; k++) begin : gen_tap
+    // cycle 0 reads the tap, and cycles 1 to 3 read the word held from it, so that a write during the
+    // slot never splits one output between two values of the tap
+    logic hold_clock;
+    logic signed [17:0] held_i;
+    logic signed [17:0] held_q;
+    logic signed [17:0] coefficient;
+
+    hic_clock_gate u_hold_gate (
+      .clk      (clk),
+      .enable   (obs_slot),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .gated_clk(hold_clock)
+    );
+
+    always_ff @(posedge hold_clock) begin
+      held_i <= coefficient_i[k][23:6];
+      held_q <= coefficient_q[k][23:6];
+    end
+
+    always_comb begin
+      if (obs_slot) begin
+        coefficient = coefficient_i[k][23:6];
+      end else if (use_imag_coefficient) begin
+        coefficient = held_q;
+      end else begin
+        coefficient = held_i;
+      end
+    end
+
     hic_mult u_mult (
       .clk        (clk),
       .data       (use_imag_data ? x[k][31:16] : x[k][15:0]),
-      .coefficient(use_imag_coefficient ? coefficient_q[k][23:6] : coefficient_i[k][23:6]),
+      .coefficient(coefficient),
       .product    (product[k])
     );
   end

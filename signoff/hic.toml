@@ -57,8 +57,8 @@ reason = "clk_sel is asynchronous; each clock's falling-edge chain and the core'
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.acknowledge", "u_bridge.request", "u_clock_mux.enable_a", "u_clock_mux.enable_b"]
-reason = "the bridge's four-phase request and acknowledge, and each clock-mux enable seen by the other clock, cross through two-stage synchronizers"
+from = ["u_bridge.acknowledge", "u_bridge.request", "u_clock_mux.token_a", "u_clock_mux.token_b"]
+reason = "the bridge's four-phase request and acknowledge, and each clock-mux token seen by the other clock, cross through two-stage synchronizers"
 
 [[crossing]]
 scheme = "reset"

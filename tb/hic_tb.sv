@@ -31,7 +31,7 @@ module hic_tb;
   localparam real HCLK_NS = 5.0;
   localparam real CORE_RESET_NS = 20.0;
   localparam real AHB_RESET_NS = 15.0;
-  localparam real CORE_RELEASE_NS = 12.3;
+  localparam real CORE_RELEASE_NS = 14.6;
   localparam int AHB_RESET_OFFSET = 2;
   localparam int LATENCY_LIMIT = 5;
   localparam int SLOT_CYCLES = 5;

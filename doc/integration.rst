@@ -63,8 +63,8 @@ Observation sample ``t`` is paired with RX sample ``t + D``. The pairing does
 not depend on timing, but the observation sample must be in the history when
 the RX stream needs it. Each observation sample ``t`` must be accepted no later
 than RX sample ``t + D − 16``, and the observation stream may lead the RX
-stream by at most 512 samples, beyond which ``obs_tready`` stays low. A late
-observation sample is replaced by zero and sets ``UNDERRUN``. Keeping the two
+stream by at most 512 samples, beyond which ``obs_tready`` stays low. A sample that is not in the history when the RX stream reads it is replaced by
+zero and sets ``UNDERRUN``. Keeping the two
 streams in step, with the observation sample delivered no later than its RX
 sample, satisfies the rule for every ``D``.
 
@@ -76,8 +76,8 @@ Resets
 
 Both resets must be asserted at power-up, since each initializes only its own side. ``rst_n`` must stay low for at least 20 ns and ``hresetn`` for at least 15 ns.
 Both may be asserted at any time. After ``rst_n`` rises, the streams and the
-core registers are available within 12.3 ns. While ``rst_n`` is low, AHB
-accesses to the core end with an ERROR response. ``hresetn`` alone leaves the
+core registers are available within 14.6 ns. An AHB access made while
+``rst_n`` is low ends with an ERROR response. ``hresetn`` alone leaves the
 core and its streams running. The AHB slave keeps ``hreadyout`` high and
 ``hresp`` OKAY in every cycle while ``hresetn`` is low, as the AHB-Lite
 protocol specification requires in its reset section, and a transfer in the
@@ -89,14 +89,16 @@ Registers written by software
 
 Datapath settings (``STEP``, ``DELAY``, ``GAIN_*``, ``NCO*_FREQ``) should be
 written while the streams are held, since a write during traffic takes effect
-from a sample that is not specified. The training reference in capture memory
+from a sample that is not specified, and every slot that starts after the
+write's response uses it. Equalizer taps must not be written while
+``TRAIN_BUSY`` is 1. The training reference in capture memory
 1 is overwritten by each calibration, so software reloads it before the next
 training run.
 
 Shadow mode
 -----------
 
-Release 1.1 adds ``CTRL.SHADOW``. With it set, the RX output carries the RX
+With ``CTRL.SHADOW`` set, the RX output carries the RX
 input samples unchanged while the canceller, its adaptation, training and
 calibration run as usual, so software can train and calibrate in the
 background and then clear ``SHADOW`` to put the cleaned samples on the output.
@@ -105,17 +107,6 @@ sample accepted after the AHB write of ``CTRL`` has ended takes the new
 setting. ``CTRL`` also holds ``ADAPT``, ``CAL_TERM`` and the two start bits, so
 software writes ``SHADOW`` with the other fields it means to keep and with both
 start bits at 0.
-
-Revision and spare cells
-------------------------
-
-``ID`` reads 0x484943RR, where the low byte is the layout revision: 0x01 in
-releases 1.0 and 1.1 and 0x02 in release 1.2. Software that must tell release
-1.1 from 1.0 reads back ``CTRL.SHADOW`` after writing it. From release 1.2 the
-revision's bits are set by wiring, so that a metal-only fix can step it, and
-76 groups of spare cells lie over the core for such fixes
-(``doc/metal_eco.rst``). The spares are unclocked and off the scan chains, and
-they change neither the ports nor the abstract.
 
 Hand-off views
 --------------

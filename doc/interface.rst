@@ -57,7 +57,9 @@ the transfer starts can run at once. ``obs_tready`` is also high at most once
 in 5 cycles, and low while the observation stream leads the RX stream by 512
 samples or more. An output sample appears on ``rxo_tdata`` 4 cycles after its
 RX handshake when ``rxo_tready`` was high. While ``rxo_tready`` is low the
-output buffer holds up to two samples and then ``rxi_tready`` stays low.
+output buffer holds up to two samples and then ``rxi_tready`` stays low. After
+a stall, a buffered sample is offered in the cycle after the one ahead of it is
+taken.
 
 Registers
 ---------
@@ -71,8 +73,7 @@ through the bridge, so ``hreadyout`` is low for several HCLK cycles.
 =======  ===========  ====  ===========  ========================================
 Address  Name         Type  Reset        Fields
 =======  ===========  ====  ===========  ========================================
-0x000    ID           RO    0x484943RR   31:8 block identifier 0x484943,
-                                         7:0 REVISION
+0x000    ID           RO    0x48494301   block identifier
 0x004    CTRL         RW    0            0 ADAPT, 1 CAL_TERM,
                                          2 SHADOW (release 1.1),
                                          8 CAL_START (W1, reads 0),
@@ -95,7 +96,9 @@ Address  Name         Type  Reset        Fields
                                          0x104 + 8c (Q), c = 0 .. 2T−1
 0x200    EQ_COEF      RW    unit tap 0   tap k at 0x200 + 8k (I), 0x204 + 8k (Q)
 0x0800   CAPTURE0     RW    none         sample i at 0x0800 + 4i, i < 512
+                                         (Q 31:16, I 15:0, as on the streams)
 0x1000   CAPTURE1     RW    none         sample i at 0x1000 + 4i, i < 512
+                                         (Q 31:16, I 15:0, as on the streams)
 =======  ===========  ====  ===========  ========================================
 
 Coefficients are 24-bit signed values in bits 23:0, read back sign-extended to
@@ -109,26 +112,6 @@ and are limited where they are used:
 * ``CAL_ROUNDS`` of 0 runs one round. ``CAL_STEP`` of 0 makes no delay step.
 * ``N`` of 0 is taken as 1 and values above 512 as 512.
 * ``MU_CANCEL`` and ``MU_EQ`` of 0 apply the product unshifted.
-
-Revision
-~~~~~~~~
-
-``ID.REVISION`` tells software which layout revision of the block it runs on.
-Each release that changes the block's behaviour or its layout steps it, except
-release 1.1, which was delivered before the field was defined and reads as
-release 1.0.
-
-=======  ==========  ===================================================
-Release  REVISION    Change
-=======  ==========  ===================================================
-1.0      0x01        first release
-1.1      0x01        ``CTRL.SHADOW``; the field was not stepped
-1.2      0x02        spare cells and a metal-programmable revision field
-                     (in preparation)
-=======  ==========  ===================================================
-
-From release 1.2 each bit of the field comes from its own pair of tie cells in
-the layout, so that a later metal-only change can set any value.
 
 Shadow mode
 ~~~~~~~~~~~
@@ -165,16 +148,27 @@ Requests that meet                          Outcome
 ==========================================  ==================================
 AHB capture access during calibration or    ERROR response, no effect
 training
-AHB write of a canceller coefficient and    the AHB write is kept and that
-an LMS step on it in the same cycle         step is lost
+AHB write of a canceller coefficient while  the AHB write is kept and the
+an LMS step on it is in flight (cycles      whole step, I and Q, is lost
+``s + 1`` to ``s + 6`` of its residual's
+slot)
 AHB read of a coefficient during            the value before or after a step,
 adaptation                                  order free; I and Q are separate
                                             words and may straddle a step
-AHB write of DELAY or GAIN and a            the calibration update is kept
-calibration update in the same cycle
+AHB write of DELAY or GAIN during a         each round's update moves the
+calibration                                 value that the register holds one
+                                            cycle before the update; a write
+                                            in that cycle or in the update's
+                                            is replaced by the update
+AHB write of an equalizer tap while         not allowed
+``TRAIN_BUSY`` is 1
 CAL_START while a calibration or a          ignored
 training run is busy, and TRAIN_START
 while either is busy
+CAL_START and TRAIN_START in one write      the calibration starts and
+                                            TRAIN_START is ignored
+W1C of a STATUS flag in the cycle of its    the flag stays set
+event
 AHB write of ``CTRL.SHADOW`` during         each output sample is whole,
 traffic                                     cleaned or RX; samples whose RX
                                             handshake is in a core cycle that
@@ -183,8 +177,9 @@ traffic                                     cleaned or RX; samples whose RX
                                             take the new value, and every
                                             earlier sample keeps the old one
 A write of any other register field and a   the new value applies from a
-slot
-                                            sample that is not specified;
+slot                                        sample that is not specified,
+                                            and every slot that starts after
+                                            the write's response uses it;
                                             write datapath registers while
                                             the streams are held
 ``clk_sel`` change during traffic           not allowed; the neighbors hold
@@ -192,8 +187,13 @@ slot
                                             its handshakes as specified in the
                                             clocking section of the
                                             specification
-``rst_n`` during an AHB access to the       ERROR response, no effect
-core, or with one waiting in the bridge
+``rst_n`` during an AHB access to the       ERROR response, or OKAY if the
+core, or with one waiting in the bridge     core completed the access before
+                                            the reset (up to three HCLK
+                                            cycles after ``rst_n`` falls); a
+                                            write answered ERROR may have
+                                            taken effect before the reset,
+                                            and a capture memory keeps it
 ``hresetn`` during an AHB access            the transfer ends; a write may or
                                             may not take effect; the next
                                             access is handled normally

@@ -13,7 +13,7 @@ The block is one flat level, ``hic``, implemented in ASAP7 with six
 ``fakeram_256x64`` macros. It runs from CLK_A at 1,228.8 MHz (mode A) or CLK_B
 at 983.04 MHz (mode B), selected by the block's own glitch-free clock mux, and
 is tested through 16 scan chains in scan shift. Ports and registers are
-specified in the interface specification (``interface.rst``).
+specified in the interface specification.
 
 Number formats
 --------------
@@ -43,6 +43,11 @@ Every multiplier in the datapath is a 16 x 18 signed multiplier pipelined in
 three stages, and every accumulator is 40 bits wide. Accumulations never wrap
 for any input, so the order in which the hardware adds products does not change
 a result.
+
+Each FIR multiplier forms the four partial products of its tap in four
+consecutive cycles. It reads the tap's coefficient in the first of them and a
+copy held from that cycle in the other three, so every output of both FIRs uses
+each coefficient whole, with its value before a write or after it.
 
 Sample numbering
 ----------------
@@ -88,8 +93,9 @@ Training
 ~~~~~~~~
 
 Software writes a reference sequence of ``N`` samples (``TRAIN_LEN``) into
-capture memory 1 and sets ``TRAIN_START``. The run begins with the first
-observation sample accepted after the start bit has reached the core (``t0``).
+capture memory 1 and sets ``TRAIN_START``. ``TRAIN_BUSY`` is set, and
+``TRAIN_LEN`` is taken, when the start bit reaches the core. The run begins
+with the first observation sample accepted after that (``t0``).
 For ``i = 0 .. N−1``:
 
 .. code-block:: text
@@ -103,8 +109,10 @@ uses every step from errors ``i ≤ t − t0 − 4``. This holds for any spacing
 observation samples, because the step is written into the tap bank in the
 observation slot of sample ``t0 + i + 3``, after that slot's products. The run
 ends when the step of error ``N − 1`` has been written (``TRAIN_BUSY`` falls and
-``TRAIN_DONE`` is set), which needs observation sample ``t0 + N + 2``. During a
-training run the canceller takes no steps.
+``TRAIN_DONE`` is set in the same cycle), which needs observation sample
+``t0 + N + 2``. The RX stream must run as well, since the observation stream
+leads it by at most 512 samples. During a training run the canceller takes no
+steps.
 
 History
 -------
@@ -205,15 +213,14 @@ sample ``n`` and the residual, which is the cleaned output sample, are:
 hold every step from residuals up to ``n − 3``. The estimates for samples 0 and
 1 after a core reset are zero, since no slot computes them.
 
-In release 1.1, ``CTRL.SHADOW`` at 1 sends ``r(n)`` to the RX output in place
-of ``e(n)``. The select sits between the residual register and the output
-buffer, in cycle ``s + 3``, where the RX port register still holds ``r(n)``
-because the next RX sample is accepted no earlier than ``s + 5``. The residual
-register, the LMS engine's input and the calibration capture are not affected.
-The change adds one path, from the RX port register through the select
-(``AO22x1``) to the output buffer's head and spare registers near the east
-edge, which has the whole cycle less the registers' own delays, like every
-register-to-register path of the core.
+``CTRL.SHADOW`` at 1 sends ``r(n)`` to the RX output in place of ``e(n)``. The
+select sits between the residual register and the output buffer, in cycle
+``s + 3``, where the RX port register still holds ``r(n)`` because the next RX
+sample is accepted no earlier than ``s + 5``. The residual register, the LMS engine's
+input and the calibration capture are not affected. The select adds one path,
+from the RX port register through an ``AO22x1`` to the output buffer's head and
+spare registers near the east edge, which has the whole cycle less the
+registers' own delays, like every register-to-register path of the core.
 
 LMS engine
 ~~~~~~~~~~
@@ -240,7 +247,9 @@ basis at any tap lag and carries no delay information. Calibration therefore
 works on the RX sample ahead of the subtraction (the residual of an empty
 canceller) and runs while the canceller keeps adapting.
 
-``CAL_START`` starts ``R`` rounds (``CAL_ROUNDS``). Round ``k`` of a run that
+``CAL_START`` starts ``R`` rounds (``CAL_ROUNDS``). ``CAL_BUSY`` is set, and
+``CAL_ROUNDS`` and ``CAL_TERM`` are taken, when the start bit reaches the core.
+``CAL_STEP`` is read at each round's update. Round ``k`` of a run that
 starts at RX sample ``n0`` (the first slot after the start bit has reached the
 core) captures ``Rk[i] = r(n)`` into capture memory 0 and ``Bk[i] = bm(n)`` into
 capture memory 1 for ``n = n0 + 1024k + i``, ``i = 0 .. 511``, where ``bm`` is
@@ -270,7 +279,8 @@ A peak at lag −1 means that the RX harmonic lags the basis, so the delay grows
 the fraction at its end, and a clamp sets the sticky ``CLAMP`` flag. The new
 ``D``, ``f`` and ``g`` apply from RX sample ``n0 + 1024(k + 1)`` on, which the
 correlator reaches in time at any slot spacing. After the last round
-``CAL_BUSY`` falls and ``CAL_DONE`` is set.
+``CAL_BUSY`` falls and ``CAL_DONE`` is set in the cycle in which that round's
+``D``, ``f`` and ``g`` are written.
 
 Sample slot and pipeline
 ------------------------
@@ -340,9 +350,12 @@ Clocking
 The core clock is selected by three ``NAND2x2`` gates and a ``NAND3x2`` gate.
 Each ``NAND2`` gates one clock with its enable (CLK_A with ``en_a``, CLK_B with
 ``en_b``, SCAN_CLK with ``scan_mode``) and the ``NAND3`` joins them. Each enable
-comes from a negative-edge flop in its own clock domain, which rises only after
-the other enable has been seen low through a two-stage synchronizer on the same
-clock's falling edges. The enables change only while their clock is low, so the
+comes from a negative-edge flop in its own clock domain. A token passes between
+the two sides, each side sees the other's token flop through a two-stage
+synchronizer on its own clock's falling edges, and only the side that holds the
+token may raise its enable. A side passes the token on only after its own
+enable has fallen. The enables are therefore never high together, whatever
+``clk_sel`` does, and they change only while their clock is low, so the
 select's output never has a phase shorter than that of its input clocks. Both
 enables are forced low while ``scan_mode`` is 1. The HCLK tree has its own
 ``AO22x2`` test select between HCLK and SCAN_CLK.
@@ -357,8 +370,11 @@ clock enters each ``NAND2`` at its ``A`` input and the enable at ``B``. At
 ``A`` the rise and fall delays differ by about 2 ps more, which centres the
 two phases at the registers.
 
-A change of ``clk_sel`` is seen by the running side, whose enable falls. The
-other side's enable rises once that is seen on its own clock. The core logic is
+A change of ``clk_sel`` is seen by the running side through four falling-edge
+stages. Its enable falls, and one edge later it passes the token. The other
+side's enable rises once the token has passed its synchronizer, if ``clk_sel``
+still selects that side, and otherwise the token goes back at once. The token
+is with side A after a reset. The core logic is
 not reset and keeps its state while the clock is stopped. From the moment the
 core sees ``clk_sel`` change (through a two-stage synchronizer on the core
 clock) until the new clock has run 16 cycles, the block holds ``obs_tready``
@@ -406,9 +422,13 @@ reset is released two core cycles after that and held for 4 more.
 
 A core reset clears the sample counters, delay lines, history fill count,
 phase accumulators, training and calibration, the sticky flags and every
-register of the register map. It does not clear the memories. An AHB access to
+register of the register map. It does not clear the memories. A calibration cut
+by a core reset leaves the capture words of its last slots with old or new
+samples. An AHB access to
 the core during a core reset, including one already waiting in the bridge,
-ends with an ERROR response and has no effect.
+ends with an ERROR response, or OKAY if the core completed the access before
+the reset (up to three HCLK cycles after ``rst_n`` falls). A write answered
+ERROR may have taken effect before the reset, and a capture memory keeps it.
 
 ``hresetn`` ends any AHB transfer in progress without a response. A write that
 had reached the bridge may or may not take effect. The HCLK side starts its
@@ -430,7 +450,9 @@ Reset              Minimum low time                        Derived from
 =================  ======================================  ==================
 
 After ``rst_n`` rises, the core accepts stream transfers and AHB accesses once
-its reset is released, 12 cycles of the slower clock at most (12.3 ns).
+its reset is released, at most 14.6 ns later. In mode B the token's hand-over
+takes up to 4 falling edges of CLK_A and 3 of CLK_B, and the core's release 8
+cycles more, which is 14.5 ns.
 
 Scan
 ----
@@ -440,20 +462,14 @@ and the HCLK-domain flops through the HCLK test select. About 10,000 flops form
 15 core chains whose lengths differ by at most one cell, and one HCLK chain. Chains are stitched by
 placement after flops are swapped to ``SDFHx1``, whose only output is ``QN``,
 so each chain inverts between scan cells. ``scan_out[i]`` is the last cell of
-chain ``i`` ANDed with ``scan_mode``. Reset synchronizers, the clock-mux enable
-flops and the crossing synchronizers are not scanned. The reset synchronizers'
+chain ``i`` ANDed with ``scan_mode``. Reset synchronizers, the clock-mux flops and
+the crossing synchronizers are not scanned. The reset synchronizers'
 outputs are forced inactive while ``scan_mode`` is 1. Clock gates are
 ``ICGx1`` cells with their test pin on ``scan_en``. Each gate's enable is ORed
 with the core reset, so gated registers are reset too. The RTL wrapper names
 the RVT cell; the ECO stage of the flow swaps each gate to its SLVT twin, of
 the same footprint, since the gated branches carry the longest insertion
 delay.
-
-The spare flops of release 1.2 are on no chain. Their clock, data, scan data
-and scan enable pins are tied low, so they could not shift, and stitching them
-in would have rerouted chain nets of released registers for cells that hold no
-state. A metal-only change that puts a spare flop to use joins it to the
-nearest chain at the same time, as described in the metal-only change guide.
 
 Floorplan
 ---------
@@ -535,19 +551,3 @@ carries the clock inverted, behind an ``INVx2`` as its driver, and delay
 buffers between that driver and the gate bring it to the target. The
 equalizer's delay line gate, with 290 registers spread over 73 x 46 um, is one
 of them.
-
-Spare cells
-~~~~~~~~~~~
-
-Release 1.2 places 76 groups of spare cells, one in each square of a 10 by 8
-grid over the core that holds a register, at the mean place of those
-registers. Each group has two ``SDFHx1`` scan flops, an ``AO22x1`` and
-``INVx1`` pair for a 2:1 select, ``NAND2x1``, ``NOR2x1``, ``AOI22x1``,
-``OAI22x1``, ``XOR2x2``, ``INVx1``, ``INVx4``, ``BUFx2``, ``BUFx4`` and a
-``TIEHIx1``, all LVT. Every input of the group is tied to the group's own
-``TIELOx1`` and every output is open. The cells are named
-``spare_gNN_<role>``. The flops' clock pins are tied rather than hung on a
-register-tree leaf, so that the spares add no load to the tree that sets the
-insertion delay and the duty cycle of the core clock. The largest Manhattan
-distance from a register's centre to the mean centre of the nearest group is
-given in the release 1.2 spare-cell map.

@@ -27,8 +27,8 @@ Netlist, without and with supplies         ``build/hic/views/hic.v``, ``hic_pg.v
 Parasitics (OpenRCX, one corner)           ``build/hic/views/hic.spef``              ``make views``
 Timing models, each mode at SS, TT, FF     ``views/hic_MODE_CORNER.lib``             ``make views``, ``make handoff-views``
 Constraints, each mode and corner          ``views/hic_MODE_CORNER.sdc``             ``make views``, ``make handoff-views``
-Pin order                                  ``doc/pin_order.rst``                     ``make pin-order``
-Insertion-delay report                     ``doc/insertion_delay.rst``               ``make insertion-report``
+Pin order                                  ``doc/release_1.0/pin_order.rst``         ``make pin-order``
+Insertion-delay report                     ``doc/release_1.0/insertion_delay.rst``   ``make insertion-report``
 A-B-A clock switch                         ``tests/clock_switch/``                   ``make sim-clock-switch``, ``make sim-clock-switch-sdf``
 Integration notes                          ``doc/integration.rst``
 =========================================  ========================================  ==============================
@@ -62,7 +62,7 @@ setup at SS, func_A               0           +26.9 ps
 setup at SS, func_B               0           +134.0 ps
 setup at SS, scan_shift           0           +195.0 ps
 hold, every mode                  0           +3.8 ps at FF, +9.4 ps at TT, +17.8 ps at SS
-insertion, func_A / func_B        350 ps      325.5 / 328.1 ps (``doc/insertion_delay.rst``)
+insertion, func_A / func_B        350 ps      325.5 / 328.1 ps (``doc/release_1.0/insertion_delay.rst``)
 skew within the core clock        80 ps       53.8 ps
 mode difference, port registers   25 ps       2.6 ps
 shortest phase, muxed clock       400 ps      400.9 ps (high phase, FF, static timing); 401.1 ps in the SDF

@@ -145,7 +145,7 @@ During a core reset the bench offers the next RX and observation samples with
 ``tvalid`` high, and withdraws them when ``rst_n`` rises. Outputs not yet taken
 when ``rst_n`` falls are dropped, and the next output must be the word that the
 command names. While ``rst_n`` is low after ``RESET_CORE`` the bench reads the
-ID register, which must end with ERROR. After ``rst_n`` rises it waits 12.3 ns,
+ID register, which must end with ERROR. After ``rst_n`` rises it waits 14.6 ns,
 the longest release time that the specification allows, before the next
 command. With argument bit 1 it goes on at once instead, so that the next
 command's samples are offered with ``tvalid`` high before the core leaves
@@ -181,7 +181,7 @@ Checks
      - the three levels
    * - ``obs_tready`` and ``rxi_tready`` low in the first 3 cycles after ``rst_n`` rises
      - the two levels
-   * - after a core reset ``obs_tready`` and ``rxi_tready`` first high in the same cycle, which starts at most 12.3 ns after ``rst_n`` rises
+   * - after a core reset ``obs_tready`` and ``rxi_tready`` first high in the same cycle, which starts at most 14.6 ns after ``rst_n`` rises
      - the two cycles, or the time
    * - ``hreadyout`` high and ``hresp`` OKAY from the fall of ``hresetn`` until it rises
      - the level, and the HCLK edges since the fall
@@ -457,122 +457,33 @@ inverters, since the upper tree carries the clock inverted. Seen to fail on the
 tree of commit 7e484ee with one leaf buffer swapped for an inverter (9 of
 10,960 clock pins).
 
-Release 1.1
+Shadow mode
 -----------
 
-Release 1.1 is verified from the patched copy in ``build/hic_shadow/src``
-(``make shadow-src``) with ``signoff/hic_shadow.toml``. Its bench has the
-eleven runs of release 1.0 other than ``registers`` and the run ``shadow``,
-which begins with the register-map sequence of ``registers``, since release
-1.0's case reads CTRL bit 2 as 0 and cannot change. ``shadow`` sets and clears
-``SHADOW`` three times in traffic in mode A under 30% random backpressure, then
-trains and calibrates with ``SHADOW`` at 1 and reads the coefficients, the
-delay and the gain back, then switches to mode B with ``SHADOW`` still at 1 and
-toggles it three times more. Each output is compared with the model's cleaned
-sample (``expect.hex``) or the RX sample (``shadow.hex``). A sample whose RX
-handshake follows the end of the ``CTRL`` write must take the new value; a
-sample not yet taken when the write starts may take either whole value and
-nothing else. That is looser than the interface, under which a sample already
-in the output buffer keeps the old value; the bench's check that
-``rxo_tdata`` holds while ``rxo_tvalid`` is high covers only the port register.
-The bench sees only the end of the AHB write, so a select that lags by up to
-about 20 core cycles passes.
+The run ``shadow`` begins with the register-map sequence of ``registers``, then
+sets and clears ``SHADOW`` three times in traffic in mode A under 30% random
+backpressure. It trains and calibrates with ``SHADOW`` at 1 and reads the
+coefficients, the delay and the gain back, then switches to mode B with
+``SHADOW`` still at 1 and toggles it three times more. Each output is compared
+with the model's cleaned sample (``expect.hex``) or the RX sample
+(``shadow.hex``). A sample whose RX handshake follows the end of the ``CTRL``
+write must take the new value, and a sample not yet taken when the write starts
+may take either whole value and nothing else. That is looser than the interface,
+under which a sample already in the output buffer keeps the old value. The
+bench's check that ``rxo_tdata`` holds while ``rxo_tvalid`` is high covers only
+the port register. The bench sees only the end of the AHB write, so a select
+that lags by up to about 20 core cycles passes. No ``SHADOW`` write during
+``hresetn`` or a core reset is made.
 
-``model/test_model.py`` of the copy runs one session of tracking, training and
-two calibration rounds with ``SHADOW`` at 0 and at 1 and requires the same
+``model/test_model.py`` runs one session of tracking, training and two
+calibration rounds with ``SHADOW`` at 0 and at 1 and requires the same
 coefficients, delay, gain and capture memories, and checks that the output
-equals the RX input while ``SHADOW`` is 1. ``make shadow-vectors`` regenerates
-``tests/cases/shadow`` from the copy and fails on any difference; it was seen
-to fail on a committed case with one digit changed.
+equals the RX input while ``SHADOW`` is 1. Four faults planted in the shadow
+lines fail the bench (``[[fault]]`` in ``signoff/hic.toml``): the select
+inverted, ``SHADOW`` written from bit 3, CTRL bit 2 read as 0, and only the Q
+half selected. The register run ``registers`` has a case in ``tests/cases`` but
+is not among the twelve runs, since ``shadow`` begins with the same sequence.
 
-Four faults planted in the new lines fail the bench (``[[fault]]`` in
-``signoff/hic_shadow.toml``): the select inverted, ``SHADOW`` written from bit
-3, CTRL bit 2 read as 0, and only the Q half selected. Of the 30 mutants of
-run 15's sign-off, one lies in the new lines (``output_sample[10]`` stuck at
-1) and is caught; the survivor is mutant 6 of release 1.0.
-
-Release 1.2
------------
-
-Release 1.2 is verified from the patched copy in ``build/hic_1_2/src`` (``make
-r12-src``) with ``signoff/hic_1_2.toml``. The ID register reads 0x48494302, so
-the three runs that read it, ``registers``, ``resets`` and ``shadow``, have
-cases of their own in ``tests/cases/release_1.2``, written by the patched
-``model/gen_cases.py`` with ``--cases tests/cases/release_1.2``. The bench
-reads them with ``+cases=release_1.2`` and stops on a case that expects
-another ID. The other nine runs use release 1.0's cases, which the patched
-model gives byte for byte. ``make r12-vectors`` regenerates the three cases in
-place and fails on any difference from the committed files, and regenerates the
-other nine into the build folder and compares them with ``tests/cases``.
-``registers`` is generated but not run, because the bench has its twelve runs
-and ``shadow`` begins with the same register-map sequence.
-
-The shadow run now holds each output to the interface's rule that a sample
-takes the value of ``SHADOW`` in cycle ``s + 3``. The HCLK side of the bridge
-raises its request at the HCLK edge that ends the first data-phase cycle of the
-write. The core's two-stage synchronizer, the cycle in which the bridge takes
-the request and the first access cycle put the new value into the register
-three core cycles after the first core edge that follows the request edge. An
-RX sample whose handshake is in a core cycle that starts after the request edge
-must therefore take the new value, and every earlier sample must keep the old
-one, including those already in the output buffer. Only a handshake in a cycle
-that starts within 10 ps of the request edge may take either value, since the
-synchronizer may then take the request at either edge. No such handshake
-occurred in the run.
-
-Six writes in mode A and four in mode B are aimed by the bench, at fixed spacing
-and without backpressure, so that an RX handshake falls in the last core cycle
-before the request edge or in the first cycle after it. The run fails if either
-cycle is not reached in a mode in which ``SHADOW`` was written in traffic, or if
-no output waited in the buffer while the register changed. Two further writes
-are made with ``rxo_tready`` held low, so that the buffer is full and the RX
-stream stalled while ``SHADOW`` changes. In the run, three handshakes fell in
-the last cycle and five in the first in mode A, three and two in mode B, and
-ten outputs waited in the buffer. A select one core cycle late or one cycle
-early, a select that lags by one sample and a select applied at the buffer's
-output each fail the run, and each passes release 1.1's shadow run.
-
-A ``SHADOW`` write made during a core reset, and one waiting in the bridge as
-``rst_n`` falls in its first data-phase cycle or 1 ns after its request edge,
-must end with ERROR, after which ``CTRL`` reads 0 and every output is cleaned.
-A ``SHADOW`` write that ``hresetn`` ends is made at four points, 0.1 ns after
-its address phase starts and 0.1 ns after each of the next three HCLK edges.
-Such a write may or may not take effect, so the next read of ``CTRL`` may
-return the old or the written value, and the outputs must agree with it. With
-the old value no output may take the new one. With the new value the outputs
-switch once, not before the request edge, and every sample accepted after the
-read takes it. A write whose address phase ``hresetn`` cut short must have no
-effect. In the run the two later writes took effect and the two earlier did
-not. A pulse of ``hresetn`` alone while ``SHADOW`` is 1 in traffic must leave
-``SHADOW`` and the RX output unchanged.
-
-The request edge and the two-stage synchronizer that the rule above rests on
-are stated in the specification's register-access section. Of the 784 accesses of the run that raised a request, every one did so one
-HCLK cycle after its address phase, except the first access after each
-``hresetn``, whose request came one cycle later. The bench therefore stops on a ``SHADOW``
-write that is the first access after a reset. The switch point of a write that
-``hresetn`` ends is held only to the bounds above, since the interface fixes
-neither whether nor when it takes effect.
-
-``signoff run signoff/hic_1_2.toml --only lock,design,bench,coverage,mutants
--j 3`` passes all twelve runs of the bench and the runs of the two benches
-inside the block, reaches all 1,516 lines and 700 branches, and catches 29 of
-the 30 mutants (28 by ``hic_tb`` alone) and all 20 in control logic. The
-survivor is mutant 6 of release 1.0. Twelve faults fail the bench under
-``signoff run signoff/hic_1_2.toml --only faults``: the late step of release
-1.0, release 1.1's four shadow faults on the release 1.2 copy, the four select
-faults above, ``SHADOW`` dropped while ``hresetn`` is low, a write that waited
-in the bridge served after the core reset, and the revision left at 0x01.
-Gate-level runs of the release 1.2 bench were not made.
-
-Two checks of the ECO scripts themselves are seen to fail on a bad input. The
-net-name guard of each ECO stops a copy of the script in which one new net
-takes the name of a new cell (``make shadow-name-guard-test``,
-``make r12-name-guard-test``, ``tests/eco_guard/run.sh``), and passes the
-unchanged copy. The spare-cell map (``scripts/spare_map.tcl``) refuses a copy
-of release 1.1 with fake groups in which a spare input is on a rail, open or on
-another group's tie, a spare output drives a released net, a spare flop is on
-a scan chain, or a revision pair stands apart (``make spare-map-test``). The
-clock-spacing check (``scripts/clock_spacing.py``) lists the four planted
+The clock-spacing check (``scripts/clock_spacing.py``) lists the four planted
 wires of a small database built from the kit's LEFs and none of its allowed
 ones (``make clock-spacing-test``, in CI).

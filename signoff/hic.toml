@@ -119,3 +119,24 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/shadow_half_select.patch"
 fails = "bench"
+
+# coefficients read whole, STATUS showing BUSY or DONE, and the token of the clock mux
+[[fault]]
+patch = "tests/faults/canceller_live_coefficient.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/equalizer_live_tap.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/training_done_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/calibration_busy_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clock_mux_enable_race.patch"
+fails = "bench"

@@ -327,10 +327,11 @@ checks but not in its bench check or at a release.
      - Runs
      - Checks
    * - ``clock_switch``
-     - ``switch``, and ``resets`` in modes A and B
+     - ``switch``, and ``resets`` and ``switch_back`` in modes A and B
      - every phase of the core clock at least 400 ps, never both clock enables
        high, each enable changing only while its clock is low (findings 6
-       and 8)
+       and 8); the core clock back on the selected side after each return of
+       ``clk_sel``
    * - ``hic_step_tb``
      - eleven of the twelve runs of ``hic_tb``, all but ``resets`` in mode B
      - coefficient step timing, below
@@ -343,6 +344,17 @@ pins of the two ``NAND2`` gates, and fails unless it finds exactly one of each.
 The cells keep their names in the flattened netlist of a mutant, where the
 mux's nets do not. ``make sim-clock-switch`` runs the same bench with the kit's
 models of the cells.
+
+In ``switch_back`` the bench forces ``clk_sel`` away from the selected side and
+back while the streams are drained and idle, which the integration notes allow
+at any spacing. The case holds nine ``WAIT`` commands of 2,000 cycles with 40
+samples of traffic after each. Each ``WAIT`` takes one pulse width, from 1.0 to
+5.0 ns in steps of 0.5 ns, at 24 points spread over a CLK_B period. Mode A
+gives A to B to A and mode B gives B to A to B, 216 returns each. The neighbors
+take up the streams 30 ns after a ``clk_sel`` change, so from 30 ns after each
+return the next eight cycles of the selected clock must each reach the core
+clock, with only that side's enable high. Each return prints one line with its
+order, width, phases and result.
 
 ``hic_step_tb`` (``tb/hic_step_check.sv``) binds a checker into
 ``hic_canceller``. The checker keeps its own copy of the coefficient bank,
@@ -429,10 +441,14 @@ each was seen to fail on a bad input.
   unknown after each reset.
 * ``make sim-clock-switch``: A to B to A under traffic with the kit's model of
   the clock select; the shortest phase of the core clock against 400 ps, and
-  the output bit-exact after each switch. Nine runs: the three of the
-  sign-off's extra bench, and six with random slot spacing, 30% backpressure
-  and CLK_B started 0, 1, 25, 51, 76 and 100.7 ps after CLK_A. Its cell
-  models have no delay, so its shortest phase is the ideal half period.
+  the output bit-exact after each switch, and the returns of ``switch_back``.
+  Eleven runs: the five of the sign-off's extra bench, and six with random
+  slot spacing, 30% backpressure and CLK_B started 0, 1, 25, 51, 76 and
+  100.7 ps after CLK_A. Its cell models have no delay, so its shortest phase
+  is the ideal half period. With the mux of commit 8cb53fd, whose enables
+  each wait only for the other enable, ``switch_back`` fails in mode A with
+  both enables high in 89 of the 216 returns (widths of 1.5 to 4.0 ns) and
+  phases down to 123 ps. No return in mode B raises both enables.
 * ``make clock-duty``: the rise and fall arrivals of the core clock at the
   select output, after the root inverter and at the sinks, in func_A and func_B
   at SS, TT and FF, one corner a session, and from them the shortest high and

@@ -267,6 +267,21 @@ def switch(taps):
     return run
 
 
+# the clock-switch simulation pulses clk_sel away and back during each WAIT, one of its nine pulse widths in
+# each, and the traffic between shows that the core runs on with its state
+def switch_back(taps):
+    scenario = signals.Scenario(25, 1024)
+    run = Run("switch_back", taps, scenario.obs, scenario.rx)
+    run.tracking(40, 20)
+    run.stream(200, 200)
+    for _ in range(9):
+        run.drain()
+        run.wait(2000)
+        run.stream(40, 40)
+    run.end()
+    return run
+
+
 def training(taps):
     scenario = signals.Scenario(14, 2048)
     run = Run("training", taps, scenario.obs, scenario.rx)
@@ -898,6 +913,7 @@ RUNS = {
     "workload": workload,
     "mode_b": mode_b,
     "switch": switch,
+    "switch_back": switch_back,
     "training": training,
     "calibration": calibration,
     "registers": registers,

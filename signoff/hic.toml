@@ -71,7 +71,8 @@ scheme = "qualified"
 from = ["u_bridge.held_data", "u_bridge.held_write", "u_bridge.held_address", "u_bridge.response_data", "u_bridge.response_error"]
 reason = "held stable while the request or acknowledge is up, and sampled only after that signal's synchronizer"
 
-# the A-B-A switch with its probe on the core clock select, where a cross-enable fault shows
+# the A-B-A switch and the switches that return within 5 ns, with the probe on the core clock select, where
+# a cross-enable fault shows
 [[extra_bench]]
 top = "clock_switch"
 files = ["tests/clock_switch/clock_switch.sv", "tb/hic_tb.sv"]
@@ -79,6 +80,8 @@ plusargs = [
   "+test=switch",
   "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
   "+test=resets +mode=b +verilator+rand+reset+2 +verilator+seed+7",
+  "+test=switch_back +clock_b_phase_ps=0",
+  "+test=switch_back +mode=b +clock_b_phase_ps=0",
 ]
 
 # the main bench's runs again, with the coefficient step timing checked inside the canceller

@@ -133,10 +133,20 @@ module clock_switch;
   real shortest_high = 1.0e9;
   real shortest_low = 1.0e9;
 
+  // the switch and return in progress, if any
+  logic returning = 1'b0;
+  string return_name = "";
+  logic return_overlap = 1'b0;
+  real return_shortest = 1.0e9;
+
   function automatic void fail(input string message);
     failures++;
     if (failures <= FAILURE_LIMIT) begin
-      $display("CLOCK FAIL %0.3f ns: %s", $realtime, message);
+      if (returning) begin
+        $display("CLOCK FAIL %0.3f ns: %s (%s)", $realtime, message, return_name);
+      end else begin
+        $display("CLOCK FAIL %0.3f ns: %s", $realtime, message);
+      end
     end
   endfunction
 
@@ -161,6 +171,9 @@ module clock_switch;
       end else begin
         shortest_high = width < shortest_high ? width : shortest_high;
       end
+      if (returning && width < return_shortest) begin
+        return_shortest = width;
+      end
       if (width < PHASE_LIMIT_PS) begin
         kind = clk_core ? "low" : "high";
         fail($sformatf("%s phase of %0.1f ps ending here", kind, width));
@@ -175,6 +188,7 @@ module clock_switch;
   always @(en_a or en_b) begin
     if (armed && en_a && en_b) begin
       fail("en_a and en_b both high");
+      if (returning) return_overlap = 1'b1;
     end
   end
 
@@ -237,6 +251,8 @@ module clock_switch;
   always @(clk_sel) begin
     if (armed) begin
       selects++;
+    end
+    if (armed && !returning) begin
       $display("clock_switch: clk_sel to %b at %0.3f ns, last clk_b rise %0.1f ps after the last clk_a rise",
                clk_sel, $realtime, (last_rise_b - last_rise_a) * 1000.0);
       if (segment < SEGMENT_LIMIT - 1) begin
@@ -244,6 +260,114 @@ module clock_switch;
       end else begin
         fail("more clk_sel changes than segments counted");
       end
+    end
+  end
+
+  // switch and return
+  // in the switch_back case clk_sel leaves the selected side and returns 1 to 5 ns later while the streams are
+  // drained and idle, one width in each WAIT of the case, at RETURN_PHASES points over a clk_b period. the
+  // points count from a clk_b rise less than 203.5 ps after a clk_a rise. the simulated half periods are
+  // rounded to 407 ps and 509 ps, so the clk_a phase of a point drifts by 2 ps in every 4 ns.
+  localparam int WAIT_OPCODE = 'h0C;
+  localparam int RETURN_PHASES = 24;
+  localparam real RETURN_WIDTHS_NS[9] = '{1.0, 1.5, 2.0, 2.5, 3.0, 3.5, 4.0, 4.5, 5.0};
+  localparam real CLOCK_A_NS = 0.8138;
+  localparam real BEAT_NS = CLOCK_B_NS - CLOCK_A_NS;
+
+  // the block's neighbors take up the streams 30 ns after a clk_sel change, so the core clock must run on the
+  // selected side by then
+  localparam real RESUME_NS = 30.0;
+  localparam int RESUME_CYCLES = 8;
+
+  string test_name = "";
+  logic sweep = 1'b0;
+  int returns = 0;
+  int returns_overlapped = 0;
+  int returns_short = 0;
+  int returns_stopped = 0;
+
+  task automatic switch_back(input real width, input int point);
+    logic home;
+    logic on_home;
+    logic resumed;
+    string enables;
+    string resume;
+    real phase_a;
+    real phase_b;
+    string order;
+    home = clk_sel;
+    order = home ? "B to A to B" : "A to B to A";
+
+    // phase point
+    do begin
+      @(posedge clk_b);
+    end while ($realtime - last_rise_a >= BEAT_NS);
+    #(point * CLOCK_B_NS / RETURN_PHASES);
+    phase_a = ($realtime - last_rise_a) * 1000.0;
+    phase_b = ($realtime - last_rise_b) * 1000.0;
+    return_name = $sformatf("%s, back after %0.1f ns, %0.1f ps after a clk_b rise and %0.1f ps after a clk_a rise",
+                            order, width, phase_b, phase_a);
+    return_overlap = 1'b0;
+    return_shortest = 1.0e9;
+    returning = 1'b1;
+
+    // pulse
+    if (home) force bench.clk_sel = 1'b0;
+    else force bench.clk_sel = 1'b1;
+    #(width);
+    if (home) force bench.clk_sel = 1'b1;
+    else force bench.clk_sel = 1'b0;
+    release bench.clk_sel;
+
+    // core clock on the home side
+    #(RESUME_NS);
+    resumed = 1'b1;
+    repeat (RESUME_CYCLES) begin
+      if (home) @(posedge clk_b);
+      else @(posedge clk_a);
+      #0.01;
+      on_home = home ? en_b === 1'b1 && en_a === 1'b0 : en_a === 1'b1 && en_b === 1'b0;
+      if (resumed && (clk_core !== 1'b1 || !on_home)) begin
+        fail($sformatf("core clock %b, en_a %b, en_b %b %0.0f ns after the return", clk_core, en_a, en_b, RESUME_NS));
+        resumed = 1'b0;
+      end
+      if (home) @(negedge clk_b);
+      else @(negedge clk_a);
+      #0.01;
+      if (resumed && clk_core !== 1'b0) begin
+        fail($sformatf("core clock high in the low phase of its clock %0.0f ns after the return", RESUME_NS));
+        resumed = 1'b0;
+      end
+    end
+
+    returns++;
+    if (return_overlap) returns_overlapped++;
+    if (return_shortest < PHASE_LIMIT_PS) returns_short++;
+    if (!resumed) returns_stopped++;
+    enables = "enables apart";
+    resume = "";
+    if (return_overlap) enables = "both enables high";
+    if (!resumed) resume = ", core clock not back on its side";
+    $display("clock_switch: return %s: %s, shortest phase %0.1f ps%s", return_name, enables, return_shortest, resume);
+    returning = 1'b0;
+  endtask
+
+  initial begin
+    int wait_index;
+    void'($value$plusargs("test=%s", test_name));
+    if (test_name == "switch_back") begin
+      wait_index = -1;
+      foreach (RETURN_WIDTHS_NS[w]) begin
+        wait (bench.command_opcode == WAIT_OPCODE && bench.command_index != wait_index);
+        wait_index = bench.command_index;
+        for (int point = 0; point < RETURN_PHASES; point++) begin
+          switch_back(RETURN_WIDTHS_NS[w], point);
+        end
+        if (bench.command_opcode != WAIT_OPCODE || bench.command_index != wait_index) begin
+          fail($sformatf("the returns after %0.1f ns outlasted their WAIT", RETURN_WIDTHS_NS[w]));
+        end
+      end
+      sweep = 1'b1;
     end
   end
 
@@ -255,6 +379,13 @@ module clock_switch;
              selects, rises_a, rises_b, phases);
     $display("clock_switch: shortest high phase %0.1f ps, shortest low phase %0.1f ps", shortest_high, shortest_low);
     $display("FIGURE min_clock_phase_ps %0d", $rtoi(shortest));
+    if (test_name == "switch_back") begin
+      $display("clock_switch: %0d returns, %0d with both enables high, %0d with a phase under %0.0f ps, %0d with the core clock not back",
+               returns, returns_overlapped, returns_short, PHASE_LIMIT_PS, returns_stopped);
+      if (!sweep) begin
+        fail($sformatf("%0d of %0d returns made", returns, RETURN_PHASES * $size(RETURN_WIDTHS_NS)));
+      end
+    end
     for (int i = 0; i <= segment; i++) begin
       $display("clock_switch: segment %0d: %0d outputs, %0d RX and %0d observation inputs, %0d stalled cycles",
                i, outputs[i], rx_inputs[i], obs_inputs[i], stalls[i]);

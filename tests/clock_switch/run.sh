@@ -48,6 +48,7 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
 # the switch case streams both inputs between its four clk_sel changes. the later runs add random slot
 # spacing and backpressure, and start clk_b at phases to clk_a across one 101.7 ps beat of the two clocks
 # (edges together at 0 ps and 101.7 ps), so that the handover meets their edges at different distances.
+# the switch_back runs pulse clk_sel away from mode A and from mode B and back within 5 ns.
 runs=(
   "+test=switch"
   "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
@@ -58,6 +59,8 @@ runs=(
   "+test=switch +spacing=random +backpressure=30 +seed=6 +clock_b_phase_ps=51"
   "+test=switch +spacing=random +backpressure=30 +seed=7 +clock_b_phase_ps=76"
   "+test=switch +spacing=random +backpressure=30 +seed=8 +clock_b_phase_ps=100.7"
+  "+test=switch_back +clock_b_phase_ps=0"
+  "+test=switch_back +mode=b +clock_b_phase_ps=0"
 )
 failed=0
 shortest=
@@ -74,6 +77,7 @@ for run in "${runs[@]}"; do
     grep -E '^(BENCH|CLOCK) FAIL' "$log" | head -5 || true
   fi
   echo "clock_switch: $run: $verdict, shortest phase ${figure:-none} ps, $(grep -m1 -o '[0-9]* clk_sel changes.*' "$log" || echo 'no summary')"
+  grep -m1 -o '[0-9]* returns, .*' "$log" | sed -e 's/^/clock_switch: /' || true
   if [ -n "$figure" ] && { [ -z "$shortest" ] || [ "$figure" -lt "$shortest" ]; }; then
     shortest=$figure
   fi

@@ -122,7 +122,7 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It run
 | `make clock-report` | insertion delay, skew and mode difference of the core clock on the routed database |
 | `make bench` | the sign-off's function checks on the RTL |
 | `make early` | the sign-off's early checks on the placed database |
-| `make sim-clock-switch` | A to B to A under traffic with the kit's models of the select gates; checks every phase of the core clock against 400 ps and the output bit-exactly |
+| `make sim-clock-switch` | A to B to A under traffic, and `clk_sel` pulses that return within 5 ns in both orders, with the kit's models of the select gates; checks every phase of the core clock against 400 ps, the two enables apart, the core clock back on the selected side and the output bit-exactly |
 | `make sim-four-state` | Icarus from an unknown start: no control output unknown after each reset |
 | `make sim-scan-shift` | shifts through every chain of the placed netlist and checks its length and inversion |
 | `make sim-scan-shift-routed` | the same on the routed netlist |

@@ -140,6 +140,7 @@ fails = "bench"
 patch = "tests/faults/calibration_busy_early.patch"
 fails = "bench"
 
+# the switch-back runs are in the clock_switch bench, which the coverage check runs
 [[fault]]
 patch = "tests/faults/clock_mux_enable_race.patch"
-fails = "bench"
+fails = "coverage"

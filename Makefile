@@ -115,17 +115,20 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash $(BUILD_DIR)/route.odb
 	$(call run,eco_shift,$(OPENROAD) flow/eco_shift.tcl)
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 
+# the writers put dates into the spef and the gds; they are set to zero so that a rebuild gives the same bytes
 $(BUILD_DIR)/final.hash: $(BUILD_DIR)/eco.hash FORCE
-	$(call stamp,final,$< flow/final.tcl $(FLOW_COMMON))
+	$(call stamp,final,$< flow/final.tcl scripts/fixed_dates.py $(FLOW_COMMON))
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.hash $(BUILD_DIR)/eco.odb
 	$(call run,final,$(OPENROAD) flow/final.tcl)
+	@python3 scripts/fixed_dates.py spef $(BUILD_DIR)/final.spef
 
 $(BUILD_DIR)/gds.hash: $(BUILD_DIR)/final.hash FORCE
-	$(call stamp,finish,$< flow/finish.py)
+	$(call stamp,finish,$< flow/finish.py scripts/fixed_dates.py)
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.hash $(BUILD_DIR)/final.odb
 	$(call run,finish,klayout -b -r flow/finish.py)
+	@python3 scripts/fixed_dates.py gds $(BUILD_DIR)/final.gds
 
 # hand-off views: LEF, netlists, constraints and parasitics in one session, then one Liberty view for each
 # mode and corner, each in a session of its own

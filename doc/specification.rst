@@ -353,12 +353,13 @@ Each ``NAND2`` gates one clock with its enable (CLK_A with ``en_a``, CLK_B with
 comes from a negative-edge flop in its own clock domain. A token passes between
 the two sides, each side sees the other's token flop through a two-stage
 synchronizer on its own clock's falling edges, and only the side that holds the
-token may raise its enable. A side passes the token on only after its own
-enable has fallen. The enables are therefore never high together, whatever
-``clk_sel`` does, and they change only while their clock is low, so the
-select's output never has a phase shorter than that of its input clocks. Both
-enables are forced low while ``scan_mode`` is 1. The HCLK tree has its own
-``AO22x2`` test select between HCLK and SCAN_CLK.
+token may raise its enable. A side passes the token on only after its own enable
+has fallen. Once ``rst_n`` has passed both synchronizers after power-up, the
+enables are therefore never high together, whatever ``clk_sel`` does, and they
+change only while their clock is low, so the select's output never has a phase
+shorter than that of its input clocks. Both enables are forced low while
+``scan_mode`` is 1. The HCLK tree has its own ``AO22x2`` test select between
+HCLK and SCAN_CLK.
 
 Each clock edge passes two inverting stages in the select, so a rising edge
 takes the slow transition of one stage and the fast transition of the other,
@@ -373,16 +374,17 @@ two phases at the registers.
 A change of ``clk_sel`` is seen by the running side through four falling-edge
 stages. Its enable falls, and one edge later it passes the token. The other
 side's enable rises once the token has passed its synchronizer, if ``clk_sel``
-still selects that side, and otherwise the token goes back at once. The token
-is with side A after a reset. The core logic is
-not reset and keeps its state while the clock is stopped. From the moment the
-core sees ``clk_sel`` change (through a two-stage synchronizer on the core
-clock) until the new clock has run 16 cycles, the block holds ``obs_tready``
-and ``rxi_tready`` low, accepts no new stream sample and the bridge waits. A
-sample already accepted completes its slot and is offered at ``s + 4``. An
-output sample already offered stays on ``rxo_tdata`` with ``rxo_tvalid`` high
-until it is taken. Both clocks must run whenever ``rst_n`` changes or
-``clk_sel`` changes.
+still selects that side, and otherwise the token goes back at once. The token is
+with side A after a reset. The core logic is not reset and keeps its state while
+the clock is stopped. From the moment the core sees ``clk_sel`` change (through
+a two-stage synchronizer on the core clock) the block holds ``obs_tready`` and
+``rxi_tready`` low for 16 core cycles, accepts no new stream sample and the
+bridge waits. Two to four of those cycles can fall before the old clock stops,
+so the readies first rise in cycle 14 or 15 of the new clock. A change that the
+core sees while its reset is held starts no hold. A sample already accepted
+completes its slot and is offered at ``s + 4``. An output sample already offered
+stays on ``rxo_tdata`` with ``rxo_tvalid`` high until it is taken. Both clocks
+must run whenever ``rst_n`` changes or ``clk_sel`` changes.
 
 Register access in the core
 ---------------------------
@@ -414,11 +416,13 @@ released through synchronizers.
 ``rst_n`` low clears the core reset synchronizer at once. Its output forces
 ``obs_tready``, ``rxi_tready`` and ``rxo_tvalid`` to 0 through gates at the
 ports and holds every clock gate open. ``rst_n`` also passes a three-stage
-synchronizer on the falling edges of each clock, after which that clock's
-enable falls. The core clock therefore runs for at least three edges in reset,
-in which every synchronous reset acts, and then stops. After ``rst_n`` rises
-the selected side's enable rises through the same synchronizers, and the core
-reset is released two core cycles after that and held for 4 more.
+synchronizer on the falling edges of each clock, after which that clock's enable
+falls. Unless a clock switch is under way, the core clock therefore runs for at
+least three edges in reset, in which every synchronous reset acts, and then
+stops. After ``rst_n`` rises the selected side's enable rises through the same
+synchronizers, and the core reset is released two core cycles after that and
+held for 4 more. A reset during a clock switch can see no core clock edge, and
+every synchronous reset then acts in those 6 cycles after the clock restarts.
 
 A core reset clears the sample counters, delay lines, history fill count,
 phase accumulators, training and calibration, the sticky flags and every
@@ -450,9 +454,10 @@ Reset              Minimum low time                        Derived from
 =================  ======================================  ==================
 
 After ``rst_n`` rises, the core accepts stream transfers and AHB accesses once
-its reset is released, at most 14.6 ns later. In mode B the token's hand-over
-takes up to 4 falling edges of CLK_A and 3 of CLK_B, and the core's release 8
-cycles more, which is 14.5 ns.
+its reset is released, at most 14.6 ns later with ``clk_sel`` steady. In mode B
+the token's hand-over takes up to 4 falling edges of CLK_A and 3 of CLK_B (6.3
+ns), and the first ready cycle begins 6.5 core cycles after the enable rises,
+12.9 ns in all. The rest of the bound covers the core clock's insertion delay.
 
 Scan
 ----

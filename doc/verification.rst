@@ -127,6 +127,13 @@ Command               Bench action
                       HCLK edge; after the switch a read of the address must
                       return the old or the written value
 ``WAIT``              idles the given number of cycles
+``POLL``              feeds samples as a background ``STREAM`` and reads
+                      STATUS back to back, the first read aimed at a given
+                      cycle after the handshake of the first sample, until a
+                      read returns the done word
+``WRITE_AIMED``       AHB write of a coefficient word during a background
+                      ``STREAM``, aimed to take effect at the end of a given
+                      cycle of the slot of a sample in a given range
 ``FIGURES``           ends the measurement window and prints the figures
 ``END``               drains, checks that every expected word was received and
                       prints ``BENCH PASS`` when no check failed
@@ -161,6 +168,60 @@ must not hold ``hreadyout`` low.
 
 The first reset holds ``rst_n`` and ``hresetn`` low for 40 ns from 1 ns, and
 every clock runs before either rises. The checks start when they fall.
+
+Aimed accesses
+~~~~~~~~~~~~~~
+
+``POLL`` and ``WRITE_AIMED`` place an access in a chosen core cycle by the
+register-access timing of the specification. An access whose address phase
+starts at HCLK edge H raises its request at H + 10 ns. A write takes effect at
+the end of the second core cycle after the first core edge that follows the
+request, and a read returns the word held in the next cycle. The bench counts
+these cycles on the edges of the selected clock and starts the access at the
+first HCLK edge that gives the wanted cycle. It skips an edge whose request
+lies within 20 ps of a core edge, where the synchronizer may take either. At
+full rate in mode A the handshakes of a stream lie on a grid of 5 cycles, which
+the bench takes from the stream's own handshakes. Cycle s is the handshake of
+the slot's sample.
+
+``WRITE_AIMED`` needs ``CTRL.ADAPT`` at 0, so that only the write changes a
+coefficient. It aims at an RX slot for a canceller coefficient and at an
+observation slot for an equalizer tap. The interface lets the write apply from
+any sample, but each estimate and each equalized sample must use the old or the
+new value whole. ``writes.hex`` therefore gives, for each sample k from which
+the write may apply (est(n) for n ≥ k, or y(t) for t ≥ k), the outputs of the
+write's window, as the first window and then the outputs in which each further
+k differs from the one before. Each output of the window removes every k that
+it does not match. The write's timing removes the rest: est(n) formed in a slot
+that started at least 5 cycles before the address phase, and y(t) of an
+observation sample accepted at least 15 cycles before it, use the old value,
+and every slot that starts after the write has ended uses the new one. An output
+that no remaining k gives fails. The check holds the window to one switch
+point rather than to the old or new output one sample at a time, because one
+equalized sample reaches up to nine outputs through the interpolator and the
+canceller, and because no output may return to the old value after an earlier
+one has taken the new. ``model/gen_cases.py`` chooses the aimed range of
+samples so that a torn product, which takes one part of the complex product
+from each value, gives outputs that no whole application gives.
+
+A ``POLL`` offers its stream's first sample in the cycle that puts the handshake
+at the given offset before the first read. Each read must return the busy word
+(STATUS with ``TRAIN_BUSY`` or ``CAL_BUSY``) until one returns the done word
+(with ``TRAIN_DONE`` or ``CAL_DONE``), both from the model. Over the polls of a
+run, the largest offset read busy and the smallest read done must be adjacent
+cycles, which shows that one read fell in the cycle in which the busy bit fell.
+
+Both were seen to fail on an RTL whose multipliers read the tap registers in
+every product cycle and whose busy bits fell one cycle before the done bits
+were set. There the I word of an even canceller tap tore an estimate when it
+took effect at the end of s + 2 or s + 3, its Q word at s + 3 or s + 4, and the
+reverse held for an odd tap. An equalizer tap's I word tore a sample at s + 1
+or s + 2 and its Q word at s + 2 or s + 3. STATUS read 0 seven cycles after the
+handshake of observation sample t0 + N + 2 for every N, and five cycles after
+that of RX sample n0 + 1015. With the multipliers holding the word of their
+first product cycle and each done bit set as its busy bit falls, every aimed
+write and poll passes, and the busy bit falls in the seventh cycle after the
+training handshake and the sixth after the calibration one.
 
 Checks
 ------
@@ -205,6 +266,12 @@ Checks
      - next word named and words due
    * - ``scan_out`` is 0 while ``scan_mode`` is 0, with ``scan_in`` random
      - the value
+   * - each output in the window of an aimed write is the output of the write applied whole from a sample that the earlier outputs and the write's timing leave
+     - output index, the aimed cycle and sample, value received, and the values with the new and the old coefficient
+   * - an aimed write takes effect while its stream keeps its 5-cycle grid, and within the samples that ``writes.hex`` covers
+     - the write and the cycle, or the two ranges of samples
+   * - each STATUS read of a poll returns the busy word until one returns the done word; over a run's polls, a busy read and a done read in adjacent cycles
+     - read, core cycle, offset from the aimed handshake, value received and the two words; or the two offsets
    * - watchdog
      - 5,000 cycles without progress, 200 HCLK cycles of ``hready`` or ``hreadyout`` low, a ``DRAIN`` over 500 cycles, or 2 ms of simulated time
 
@@ -266,15 +333,24 @@ The review findings are numbered as in the design review.
        took, not the bus's later values; findings 8, 21, 23
    * - ``+test=training``
      - reference loaded into capture memory 1, training run with the streams
-       held, capture accesses during the run
-     - ERROR during training, TRAIN_DONE, equalizer taps bit-exact; findings 2,
-       17, 21
+       held, capture accesses during the run; 64 runs of 1 to 4 samples in
+       traffic, STATUS polled with the first read 0 to 15 cycles after the
+       handshake of observation sample t0 + N + 2; with ``ADAPT`` at 0, the I
+       and Q words of canceller coefficients 0, 1, 8 and 11 and of equalizer
+       taps 0 and 5 written in traffic, each aimed at every cycle of a slot
+     - ERROR during training, TRAIN_DONE, equalizer taps bit-exact;
+       ``TRAIN_BUSY`` or ``TRAIN_DONE`` in every read; every estimate and
+       equalized sample uses a written word whole; findings 2, 17, 21
    * - ``+test=calibration``
      - calibration from a delay and gain error, on the square and the cube
        term, and one driven to a clamp; four rounds on a constant basis whose
        lag-0 magnitude sits exactly at each gain threshold or one step past
-       it; two rounds that drive the gain into saturation in each direction
-     - DELAY, GAIN_I, GAIN_Q, STATUS and CLAMP as the model; findings 4, 12, 15
+       it; two rounds that drive the gain into saturation in each direction;
+       ten single rounds in traffic, STATUS polled with the first read 0 to 9
+       cycles after the handshake of RX sample n0 + 1015, in whose slot the
+       last update falls due
+     - DELAY, GAIN_I, GAIN_Q, STATUS and CLAMP as the model; ``CAL_BUSY`` or
+       ``CAL_DONE`` in every read; findings 4, 12, 15
    * - ``+test=registers``
      - reset values, every RW field, W1 and W1C bits, D clamping, other sizes,
        coefficients, adjacent capture samples, unmapped addresses
@@ -350,10 +426,12 @@ stepped by the formula of the specification's LMS section from the residual
 register, the regressor and the coefficient at the step's issue. The step from
 the residual registered in cycle ``r`` must be held in its tap's register in
 cycle ``r + 4`` (``s + 7`` of the slot table), and in every later cycle that
-issues canceller products each multiplier must read its tap's word from the
-copy. A host write to a tap replaces the copy and drops a step in flight to that
-tap. In a netlist or in a mutant's flattened design ``hic_canceller`` is not
-instantiated, so the bind adds nothing there. The patch
+issues canceller products each multiplier must read its tap's word as the copy
+held it in the first product cycle of the slot. A host write to a tap replaces
+the copy and drops a step in flight to that tap, and a write inside a slot's
+product cycles is read from the next slot on. In a netlist or in a mutant's
+flattened design ``hic_canceller`` is not instantiated, so the bind adds nothing
+there. The patch
 ``tests/faults/late_step.patch`` delays every step write by one cycle and is
 planted by the sign-off's fault check (``[[fault]]`` in ``signoff/hic.toml``).
 With it every run of ``hic_tb`` loses bit-exactness, and every run of

@@ -6,12 +6,15 @@ seeded stimulus, so the same command always gives the same files. Run
 and never edit a case by hand.
 
 Each run directory holds obs.hex, rx.hex, expect.hex and commands.hex, and a
-run that writes SHADOW in traffic also holds shadow.hex. A file is one 32-bit
-hex word a line, and its first line is the number of words that follow.
+run that writes SHADOW in traffic also holds shadow.hex. A run with coefficient
+writes aimed into traffic holds writes.hex, the outputs of each write applied
+whole from each sample that its timing allows. A file is one 32-bit hex word a
+line, and its first line is the number of words that follow.
 """
 
 import argparse
 import copy
+import itertools
 import pathlib
 import sys
 import time
@@ -42,8 +45,35 @@ SIZE_ERROR = 0x0F
 SWITCH_RESET_AHB = 0x10
 SHADOW_EXPECT = 0x11
 BACKPRESSURE = 0x12
+POLL = 0x16
+WRITE_AIMED = 0x17
 
-MAX_SAMPLES = 16000
+MAX_SAMPLES = 32000
+
+# slots in which an aimed write may take effect, from the stream's sample AIMED_FIRST on
+AIMED_FIRST = 8
+AIMED_SLOTS = 14
+
+
+class TornModel(hic.HicModel):
+    """A model whose equalizer output for one sample is forced, to stand for a torn product."""
+
+    torn_sample = None
+    torn_value = None
+
+    def equalize(self, t):
+        value = super().equalize(t)
+        return self.torn_value if t == self.torn_sample else value
+
+
+def clone(model):
+    # the sample lists hold tuples, so a shallow copy of them is enough and far quicker
+    memo = {id(model.obs): list(model.obs), id(model.history): list(model.history)}
+    return copy.deepcopy(model, memo)
+
+
+def halves_differ(a, b):
+    return (a ^ b) & 0xFFFF and (a ^ b) >> 16
 
 
 class Run:
@@ -58,6 +88,7 @@ class Run:
         self.commands = []
         self.expect = []
         self.shadow_expect = None
+        self.aimed = []
         self.settled = True
         self.uncertain = set()
 
@@ -110,7 +141,7 @@ class Run:
         self.rx.extend(rx)
         self.obs.extend(obs)
 
-    def stream(self, rx_count, obs_count, background=False):
+    def take(self, rx_count, obs_count):
         assert not self.uncertain
         rx = self.rx[self.rx_position:self.rx_position + rx_count]
         obs = self.obs[self.obs_position:self.obs_position + obs_count]
@@ -119,6 +150,10 @@ class Run:
         self.obs_position += obs_count
         lead = len(self.model.obs) - self.model.rx_count
         assert max(lead, lead + obs_count - rx_count) < 256, "observation lead near LEAD_MAX"
+        return rx, obs
+
+    def stream(self, rx_count, obs_count, background=False):
+        rx, obs = self.take(rx_count, obs_count)
         if self.shadow_expect is None:
             self.expect.extend(self.model.stream(rx, obs))
         else:
@@ -135,6 +170,90 @@ class Run:
         self.shadow_expect.extend(outputs[1])
         for name in ("cancel", "eq", "delay", "fraction", "gain", "status", "capture"):
             assert getattr(other, name) == getattr(self.model, name), f"SHADOW changed {name}"
+
+    # STATUS read back to back from offset cycles after the handshake of the stream's first sample until the run
+    # that the stream ends is done
+    def poll(self, rx_count, obs_count, offset, group, aim_obs):
+        assert self.shadow_expect is None
+        busy = self.model.status | (hic.CAL_BUSY if self.model.calibration else hic.TRAIN_BUSY)
+        assert self.model.busy() and not (self.model.calibration and self.model.training)
+        rx, obs = self.take(rx_count, obs_count)
+        self.expect.extend(self.model.stream(rx, obs))
+        assert not self.model.busy(), "the poll's stream does not end the run"
+        done = self.model.register(hic.STATUS)
+        self.command(POLL, int(aim_obs) | (group << 8), rx_count, obs_count, busy, done, offset)
+        self.settled = False
+
+    # one coefficient word written in traffic, with the bench aiming its effect at cycle slot_cycle of a slot. The
+    # write may apply whole from any sample k that its timing allows, est(n) for n >= k or y(t) for t >= k, so
+    # writes.hex gives the output window of each k.
+    def stream_with_write(self, count, address, data, slot_cycle):
+        assert not self.model.adapt and not self.model.busy() and self.shadow_expect is None
+        self.settle()
+        equalizer = address >= hic.EQ_COEF
+        base = len(self.model.obs) if equalizer else self.model.rx_count
+        lag = 0 if equalizer else 2
+        rx, obs = self.take(count, count)
+
+        # the write applied from est(k), formed in the slot of RX sample k - 2, or from y(k)
+        def applied(k, torn=None):
+            model = clone(self.model)
+            if torn is not None:
+                model.__class__ = TornModel
+                model.torn_sample, model.torn_value = torn
+            split = min(max(k - base - lag, 0), count)
+            outputs = model.stream(rx[:split], obs[:split])
+            model.write(address, data)
+            return model, outputs + model.stream(rx[split:], obs[split:])
+
+        # slots whose torn products show: est(m + 1) and est(m + 2), or y(m - 1) and y(m)
+        old_model, old = applied(base + count + lag)
+        new_model, new = applied(base)
+        if equalizer:
+            tears = [all(a != b for a, b in zip(old_model.history[t], new_model.history[t]))
+                     for t in range(base, base + count)]
+            showing = [False] + [tears[m - 1] and tears[m] for m in range(1, count)]
+        else:
+            showing = [halves_differ(old[m + 1], new[m + 1]) and halves_differ(old[m + 2], new[m + 2])
+                       for m in range(count - 2)]
+        while True:
+            first = next(m for m in range(AIMED_FIRST, count) if all(showing[m:m + AIMED_SLOTS]))
+            last = first + AIMED_SLOTS - 1
+            low, high = (first - 8, last + 7) if equalizer else (first - 4, last + 10)
+            candidates = [applied(k) for k in range(base + max(low, lag), base + high + 1)]
+
+            # a torn equalizer output must give outputs that no whole application gives, else its slots are left out
+            hidden = None
+            for t in range(base + first - 1, base + last + 1) if equalizer else ():
+                y_old = old_model.history[t]
+                y_new = new_model.history[t]
+                for torn in ((y_old[0], y_new[1]), (y_new[0], y_old[1])):
+                    outputs = applied(t + 1, (t, torn))[1]
+                    if any(outputs == c[1] for c in candidates):
+                        hidden = t - base
+            if hidden is None:
+                break
+            showing[hidden] = showing[hidden + 1] = False
+
+        differ = [i for i in range(count) if len({c[1][i] for c in candidates}) > 1]
+        begin, end = differ[0], differ[-1] + 1
+        assert end + 16 <= count, "the stream ends inside the write's window"
+        for model, _ in candidates[1:]:
+            assert model.square == candidates[0][0].square and model.cube == candidates[0][0].cube
+
+        self.model = candidates[0][0]
+        self.expect.extend(candidates[0][1])
+        self.aimed += [base + max(low, lag), len(candidates), len(self.expect) - count + begin, end - begin]
+        self.aimed += candidates[0][1][begin:end]
+        for before, after in zip(candidates, candidates[1:]):
+            changes = [i for i in range(begin, end) if after[1][i] != before[1][i]]
+            self.aimed.append(len(changes))
+            for i in changes:
+                self.aimed += [i - begin, after[1][i]]
+        self.command(STREAM, 1, count, count)
+        self.command(WRITE_AIMED, slot_cycle, address, data, base + first, base + last)
+        self.command(WAIT_STREAM)
+        self.settled = False
 
     def wait_stream(self):
         self.command(WAIT_STREAM)
@@ -215,6 +334,8 @@ class Run:
         }
         if self.shadow_expect is not None:
             files["shadow.hex"] = self.shadow_expect
+        if self.aimed:
+            files["writes.hex"] = self.aimed
         for name, words in files.items():
             text = f"{len(words):08x}\n" + "".join(f"{word:08x}\n" for word in words)
             (directory / name).write_text(text)
@@ -323,6 +444,40 @@ def training(taps):
     run.stream(1, 1)
     run.read(hic.STATUS)
     run.read_eq()
+
+    # short runs in traffic, STATUS polled across the end of each
+    more = signals.Scenario(25, 8192)
+    origin = run.obs_position
+    run.append(more.rx, more.obs)
+    run.write(hic.STATUS, hic.TRAIN_DONE)
+    for offset, length in itertools.product(range(0, 16), range(1, 5)):
+        start = run.obs_position - origin
+        run.write(hic.TRAIN_LEN, length)
+        for i in range(length):
+            run.write(hic.CAPTURE1 + 4 * i, more.reference[start + i])
+        run.write(hic.CTRL, hic.TRAIN_START)
+        run.stream(length + 2, length + 2)
+        run.poll(8, 8, offset, 0, aim_obs=True)
+        run.write(hic.STATUS, hic.TRAIN_DONE)
+    run.read_eq()
+
+    # coefficient words written in traffic, each aimed at one cycle of a slot
+    run.write(hic.CTRL, 0)
+    values = {}
+    for c, level in zip((0, 1, 8, 11), (0x280000, -0x240000, 0x300000, -0x2C0000)):
+        values[hic.CANCEL_COEF + 8 * c] = (level, -level // 2)
+        values[hic.CANCEL_COEF + 8 * c + 4] = (-level, level // 3)
+        run.write(hic.CANCEL_COEF + 8 * c, level)
+        run.write(hic.CANCEL_COEF + 8 * c + 4, -level)
+    for k, level in zip((0, 5), (0x2C0000, 0x100000)):
+        values[hic.EQ_COEF + 8 * k] = (run.model.eq[k][0], level)
+        values[hic.EQ_COEF + 8 * k + 4] = (run.model.eq[k][1], -level)
+    for address, (old, new) in values.items():
+        for slot_cycle in range(5):
+            data = (new, old)[slot_cycle % 2] & 0xFFFFFF
+            run.stream_with_write(120 if address >= hic.EQ_COEF else 70, address, data, slot_cycle)
+    run.read_cancel()
+    run.read_eq()
     run.end()
     return run
 
@@ -401,6 +556,26 @@ def calibration(taps):
         run.write(hic.GAIN_Q, gain[1])
         calibrate_to(run, [hic.pack((1000, 400))], lambda energy: 3 * energy, seed, exact=False)
     assert run.model.saturations["cal_gain"] >= 2
+
+    # single rounds in traffic with STATUS polled across their end. The last update is due between the history
+    # reads for samples n0 + 1023 and n0 + 1024, in the slots of RX samples n0 + 1015 and n0 + 1016, so the first
+    # read of each poll is aimed at a cycle after the handshake of n0 + 1015.
+    more = signals.Scenario(26, 10752, square=0.5, cube=1.0)
+    run.append(more.rx, more.obs)
+    run.write(hic.NCO2_FREQ, signals.NCO2_FREQ)
+    run.write(hic.CAL_CFG, 1)
+    for offset in range(10):
+        run.write(hic.DELAY, 38 | (16 << 16))
+        run.write(hic.GAIN_I, 0x999A)
+        run.write(hic.GAIN_Q, 0x1800)
+        run.write(hic.STATUS, hic.CAL_DONE)
+        run.write(hic.CTRL, hic.ADAPT | hic.CAL_START)
+        run.stream(hic.CAL_PERIOD - 9, hic.CAL_PERIOD - 9)
+        run.poll(16, 16, offset, 1, aim_obs=False)
+    run.read(hic.DELAY)
+    run.read(hic.GAIN_I)
+    run.read(hic.GAIN_Q)
+    run.read_cancel()
     run.end()
     return run
 

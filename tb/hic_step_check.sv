@@ -1,5 +1,7 @@
 // the checker keeps its own copy of the canceller's bank, stepped by the specification's formula from the
-// residual register, so that a step held late or read from a stale copy differs from it
+// residual register, so that a step held late or read from a stale copy differs from it. A host write may land
+// inside a slot's product cycles, so each multiplier must read, in all four, the word that the copy held in the
+// first of them.
 module hic_step_check #(
   parameter int TAPS = 8
 ) (
@@ -44,6 +46,7 @@ module hic_step_check #(
   end
 
   logic [47:0] expected [MACS];
+  logic [47:0] held [MACS];
   logic known = 1'b0;
   int cycle = 0;
   int steps_checked = 0;
@@ -110,7 +113,10 @@ module hic_step_check #(
       if (product_cycle != 4'd0) begin
         for (int m = 0; m < MACS; m++) begin
           logic [17:0] wanted;
-          wanted = select_q_coefficient ? expected[m][47:30] : expected[m][23:6];
+          if (product_cycle[0]) begin
+            held[m] = expected[m];
+          end
+          wanted = select_q_coefficient ? held[m][47:30] : held[m][23:6];
           if (operand[m] !== wanted) begin
             report($sformatf("product of tap %0d reads %05h, expected %05h", m, operand[m], wanted));
           end

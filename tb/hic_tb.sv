@@ -21,9 +21,13 @@ module hic_tb;
   localparam int SWITCH_RESET_AHB = 'h10;
   localparam int SHADOW_EXPECT = 'h11;
   localparam int BACKPRESSURE = 'h12;
+  localparam int POLL = 'h16;
+  localparam int WRITE_AIMED = 'h17;
 
   // register map
   localparam int unsigned CTRL_ADDRESS = 'h004;
+  localparam int unsigned STATUS_ADDRESS = 'h008;
+  localparam int unsigned EQ_COEF_ADDRESS = 'h200;
   localparam int SHADOW_BIT = 2;
 
   // timing of the block and its neighbors
@@ -39,6 +43,8 @@ module hic_tb;
   localparam int QUIET_CYCLES = 3;
   localparam int SWITCH_QUIET_FROM = 7;
   localparam int SWITCH_QUIET_UNTIL = 16;
+  localparam int EQUALIZER_CYCLES = 15;
+  localparam real EDGE_MARGIN_NS = 0.02;
 
   // bench limits
   localparam int SETTLE_CYCLES = 20;
@@ -48,6 +54,9 @@ module hic_tb;
   localparam int AHB_TIMEOUT_CYCLES = 200;
   localparam real TIME_LIMIT_NS = 2000000.0;
   localparam int FAILURE_LIMIT = 5;
+  localparam int AIM_EDGES = 16;
+  localparam int POLL_READ_LIMIT = 40;
+  localparam int POLL_GROUPS = 4;
 
   // ports
   logic clk_a = 1'b0;
@@ -149,6 +158,10 @@ module hic_tb;
   event cycle_event;
   real drive_time = -1.0;
   logic cycle_select = 1'b0;
+  real edge_time = 0.0;
+  real edge_period = 0.0;
+  logic edge_select = 1'b0;
+  real hclk_edge_time = 0.0;
 
   // stream job
   logic job_active = 1'b0;
@@ -184,6 +197,31 @@ module hic_tb;
   int shadow_free_raw = 0;
   int shadow_writes_in_traffic = 0;
 
+  // coefficient writes aimed at a cycle of a slot
+  // writes.hex gives, for each aimed write, the outputs of its window for every sample k from which the write may
+  // apply whole. Each output of the window removes the candidates that it does not match, and the write's own
+  // timing removes those before the first sample that can have used it and after the first that must have.
+  logic aimed_loaded = 1'b0;
+  int unsigned aimed_words[$];
+  int aimed_first_sample[$];
+  int aimed_candidates[$];
+  int aimed_first_output[$];
+  int aimed_length[$];
+  int aimed_position[$];
+  logic [63:0] aimed_left[$];
+  logic aimed_failed[$];
+  int aimed_sample[$];
+  int aimed_slot_cycle[$];
+  int aimed_next = 0;
+  int output_event[];
+  int aimed_count[2][SLOT_CYCLES];
+
+  // STATUS polls, by group; a read's offset is its core cycle less the cycle of the aimed handshake
+  int poll_busy_last[POLL_GROUPS];
+  int poll_done_first[POLL_GROUPS];
+  int poll_count[POLL_GROUPS];
+  int poll_reads[POLL_GROUPS];
+
   // output checking
   int expect_index = 0;
   int outputs_due = 0;
@@ -194,6 +232,9 @@ module hic_tb;
   int rx_since_reset = 0;
   int obs_since_reset = 0;
   int last_rx_cycle = 0;
+  int last_obs_cycle = 0;
+  int job_first_rx_cycle = -1;
+  int job_first_obs_cycle = -1;
   int last_stream_cycle = 0;
   int last_rxi_ready_cycle = -100;
   int last_obs_ready_cycle = -100;
@@ -392,6 +433,7 @@ module hic_tb;
   initial begin
     forever begin
       @(posedge hclk);
+      hclk_edge_time = $realtime;
       ahb_reset_edges = hresetn ? 0 : ahb_reset_edges + 1;
       #2.2;
       if (checks_on && !hresetn) begin
@@ -411,6 +453,11 @@ module hic_tb;
       end else begin
         @(posedge clk_a);
       end
+      if (cycle_select == edge_select && edge_time > 0.0) begin
+        edge_period = $realtime - edge_time;
+      end
+      edge_select = cycle_select;
+      edge_time = $realtime;
       cycle++;
       #0.05;
       if (sampled_checks_on) begin
@@ -597,6 +644,10 @@ module hic_tb;
 
     // accepted inputs
     if (obs_handshake) begin
+      if (job_obs_done == 0) begin
+        job_first_obs_cycle = c;
+      end
+      last_obs_cycle = c;
       obs_position++;
       job_obs_done++;
       obs_offering = 1'b0;
@@ -605,6 +656,9 @@ module hic_tb;
       progress_cycle = cycle;
     end
     if (rx_handshake) begin
+      if (job_rx_done == 0) begin
+        job_first_rx_cycle = c;
+      end
       rx_position++;
       job_rx_done++;
       rx_offering = 1'b0;
@@ -639,6 +693,10 @@ module hic_tb;
     logic [1:0] choice;
     logic cleaned;
     logic raw;
+    if (index < output_event.size() && output_event[index] >= 0) begin
+      check_aimed(output_event[index], index, data);
+      return;
+    end
     choice = index < output_choice.size() ? output_choice[index] : 2'b01;
     if (choice[1] && !shadow_loaded) begin
       fail($sformatf("rxo sample %0d taken with SHADOW at 1, and the case has no shadow.hex", index));
@@ -665,6 +723,71 @@ module hic_tb;
         end
       end
     endcase
+  endfunction
+
+  function automatic int unsigned aimed_word(input int e, input int k, input int index);
+    return aimed_words[aimed_position[e] + k * aimed_length[e] + index - aimed_first_output[e]];
+  endfunction
+
+  // the first candidate applies the write from the earliest sample, so its window holds the new value throughout
+  function automatic void check_aimed(input int e, input int index, input logic [31:0] data);
+    logic [63:0] left;
+    int matched;
+    if (aimed_failed[e]) begin
+      return;
+    end
+    left = '0;
+    matched = -1;
+    for (int k = 0; k < aimed_candidates[e]; k++) begin
+      if (aimed_word(e, k, index) == data) begin
+        left[k] = aimed_left[e][k];
+        if (matched < 0) begin
+          matched = k;
+        end
+      end
+    end
+    aimed_left[e] = left;
+    if (left == '0) begin
+      aimed_failed[e] = 1'b1;
+      if (matched < 0) begin
+        fail($sformatf("rxo sample %0d after aimed write %0d (effect at the end of cycle s + %0d of sample %0d): got %08h, which no whole application of the write gives (%08h with the new value throughout, %08h with the old)",
+                       index, e, aimed_slot_cycle[e], aimed_sample[e], data, aimed_word(e, 0, index),
+                       aimed_word(e, aimed_candidates[e] - 1, index)));
+      end else begin
+        fail($sformatf("rxo sample %0d after aimed write %0d (effect at the end of cycle s + %0d of sample %0d): got %08h, which fits no application sample that the earlier outputs and the write's timing leave",
+                       index, e, aimed_slot_cycle[e], aimed_sample[e], data));
+      end
+    end
+  endfunction
+
+  // a canceller coefficient read by the slot of RX sample n - 2 forms est(n), and an equalizer tap forms y(t) within
+  // 15 cycles of the handshake of observation sample t
+  function automatic void aimed_timing(input int e, input logic equalizer, input int started_rx, input int started_obs,
+                                       input int ended_rx, input int ended_obs);
+    int first;
+    int last;
+    int sample;
+    if (equalizer) begin
+      first = started_obs - (EQUALIZER_CYCLES / SLOT_CYCLES);
+      last = ended_obs;
+    end else begin
+      first = started_rx + 1;
+      last = ended_rx + 2;
+    end
+    if (first < aimed_first_sample[e] || last > aimed_first_sample[e] + aimed_candidates[e] - 1) begin
+      fail($sformatf("aimed write %0d may apply from sample %0d to %0d, and the case gives candidates from %0d to %0d",
+                     e, first, last, aimed_first_sample[e], aimed_first_sample[e] + aimed_candidates[e] - 1));
+    end
+    for (int k = 0; k < aimed_candidates[e]; k++) begin
+      sample = aimed_first_sample[e] + k;
+      if (sample < first || sample > last) begin
+        aimed_left[e][k] = 1'b0;
+      end
+    end
+    if (aimed_left[e] == '0 && !aimed_failed[e]) begin
+      aimed_failed[e] = 1'b1;
+      fail($sformatf("aimed write %0d: the outputs fit no application sample from %0d to %0d", e, first, last));
+    end
   endfunction
 
   // outputs not yet taken when the write starts may take either value
@@ -796,9 +919,58 @@ module hic_tb;
     job_obs_offered = 0;
     job_rx_done = 0;
     job_obs_done = 0;
+    job_first_rx_cycle = -1;
+    job_first_obs_cycle = -1;
     job_hold_after = hold_after;
     rx_offer_cycles = new[rx_count > 0 ? rx_count : 1];
     job_active = rx_count > 0 || obs_count > 0;
+  endtask
+
+  // the cycle that the first edge of the selected clock after time t starts, or -1 when an edge lies so near t
+  // that a synchronizer may take either
+  function automatic int cycle_after(input real t);
+    int steps;
+    real next_edge;
+    if (edge_period <= 0.0) begin
+      return -1;
+    end
+    steps = int'($floor((t - edge_time) / edge_period)) + 1;
+    next_edge = edge_time + steps * edge_period;
+    if (next_edge - t < EDGE_MARGIN_NS || t - (next_edge - edge_period) < EDGE_MARGIN_NS) begin
+      return -1;
+    end
+    return cycle + steps;
+  endfunction
+
+  // the request edge ends the first data-phase cycle, two HCLK cycles after the address phase starts. A write takes
+  // effect at the end of the second core cycle after the first core edge that follows it (cycles 2), and a read
+  // takes the word held in the next cycle (cycles 3).
+  function automatic int access_cycle(input real address_edge, input int cycles);
+    int first;
+    first = cycle_after(address_edge + 2.0 * HCLK_NS);
+    return first < 0 ? -1 : first + cycles;
+  endfunction
+
+  // the first HCLK edge whose access cycle is no earlier than earliest and lies phase cycles after a cycle of the
+  // slot grid through the cycle anchor
+  task automatic aim_edge(input int cycles, input int anchor, input int phase, input int earliest,
+                          output real address_edge, output int access);
+    real next_edge;
+    int found;
+    next_edge = hclk_edge_time + HCLK_NS;
+    while (next_edge < $realtime + 1.5) begin
+      next_edge += HCLK_NS;
+    end
+    repeat (AIM_EDGES) begin
+      found = access_cycle(next_edge, cycles);
+      if (found >= earliest && ((found - anchor - phase) % SLOT_CYCLES + SLOT_CYCLES) % SLOT_CYCLES == 0) begin
+        address_edge = next_edge;
+        access = found;
+        return;
+      end
+      next_edge += HCLK_NS;
+    end
+    stop($sformatf("aim: none of the next %0d HCLK edges reaches cycle %0d of the slot grid", AIM_EDGES, phase));
   endtask
 
   // single transfers; returns at a drive point of the cycle after the last data phase cycle
@@ -961,6 +1133,232 @@ module hic_tb;
     next_cycle();
   endtask
 
+  // STATUS read back to back while a stream runs, the first read aimed offset cycles after the handshake of the
+  // stream's first sample; every read must show the busy word until one shows the done word
+  task automatic poll_status(input logic aim_obs, input int group, input int rx_count, input int obs_count,
+                             input int unsigned busy, input int unsigned done, input int offset,
+                             input logic hold_after);
+    real address_edge;
+    int read_cycle;
+    int handshake;
+    int first_sample;
+    int read_cycles[$];
+    int read_state[$];
+    logic finished;
+    logic error;
+    int unsigned value;
+    string stream_name;
+    stream_name = aim_obs ? "observation" : "RX";
+    if (group < 0 || group >= POLL_GROUPS) begin
+      stop($sformatf("poll group %0d", group));
+    end
+    align_cycle();
+    aim_edge(3, aim_obs ? last_obs_cycle : last_rx_cycle, offset, cycle + 3 + offset, address_edge, read_cycle);
+    handshake = read_cycle - offset;
+    first_sample = aim_obs ? obs_since_reset : rx_since_reset;
+    start_job(rx_count, obs_count, hold_after);
+    next_rx_cycle = handshake;
+    next_obs_cycle = handshake;
+    #(address_edge - 1.0 - $realtime);
+
+    finished = 1'b0;
+    while (!finished) begin
+      ahb_access(1'b0, STATUS_ADDRESS, 0, 3'd2, error, value);
+      if (aim_obs ? job_first_obs_cycle >= 0 : job_first_rx_cycle >= 0) begin
+        handshake = aim_obs ? job_first_obs_cycle : job_first_rx_cycle;
+      end
+      read_cycles.push_back(read_cycle);
+      read_state.push_back(error ? 2 : value == done ? 1 : value == busy ? 0 : 2);
+      if (error) begin
+        fail("STATUS read of a poll ended with ERROR");
+        finished = 1'b1;
+      end else if (value == done) begin
+        finished = 1'b1;
+      end else if (value != busy) begin
+        fail($sformatf("STATUS read %0d of a poll, core cycle %0d, %0d cycles after the handshake of %s sample %0d: got %08h, expected %08h while busy or %08h when done",
+                       read_cycles.size(), read_cycle, read_cycle - handshake, stream_name, first_sample, value, busy, done));
+        finished = 1'b1;
+      end else if (read_cycles.size() >= POLL_READ_LIMIT) begin
+        fail($sformatf("STATUS still %08h after %0d reads of a poll", value, POLL_READ_LIMIT));
+        finished = 1'b1;
+      end
+      read_cycle = access_cycle(ahb_end_time, 3);
+    end
+
+    // a read aimed before the handshake can end the poll before the handshake comes
+    while (aim_obs ? job_first_obs_cycle < 0 : job_first_rx_cycle < 0) begin
+      next_cycle();
+    end
+    handshake = aim_obs ? job_first_obs_cycle : job_first_rx_cycle;
+    foreach (read_cycles[i]) begin
+      if (read_cycles[i] >= 0) begin
+        if (read_state[i] == 1 && read_cycles[i] - handshake < poll_done_first[group]) begin
+          poll_done_first[group] = read_cycles[i] - handshake;
+        end
+        if (read_state[i] == 0 && read_cycles[i] - handshake > poll_busy_last[group]) begin
+          poll_busy_last[group] = read_cycles[i] - handshake;
+        end
+      end
+    end
+    poll_count[group]++;
+    poll_reads[group] += read_cycles.size();
+  endtask
+
+  // one coefficient word written while a stream runs, taking effect at the end of cycle slot_cycle of the slot of a
+  // sample from first to last: RX samples for a canceller coefficient, observation samples for an equalizer tap
+  task automatic aimed_write(input int slot_cycle, input int unsigned address, input int unsigned data,
+                             input int first, input int last);
+    real address_edge;
+    int effect;
+    int e;
+    logic equalizer;
+    string stream_name;
+    int anchor;
+    int anchor_sample;
+    int sample;
+    logic found;
+    int started_rx;
+    int started_obs;
+    int handshake;
+    int count;
+    logic error;
+    int unsigned value;
+    if (!aimed_loaded || aimed_next >= aimed_first_sample.size()) begin
+      stop("aimed write with no entry left in writes.hex");
+    end
+    e = aimed_next;
+    aimed_next++;
+    equalizer = address >= EQ_COEF_ADDRESS;
+    stream_name = equalizer ? "observation" : "RX";
+
+    // the slot grid is taken from the stream's own handshakes
+    align_cycle();
+    while ((equalizer ? job_obs_done : job_rx_done) < 2) begin
+      if (!job_active) begin
+        stop($sformatf("aimed write %0d outside a background stream", e));
+      end
+      next_cycle();
+    end
+    anchor = equalizer ? last_obs_cycle : last_rx_cycle;
+    anchor_sample = (equalizer ? obs_since_reset : rx_since_reset) - 1;
+    address_edge = hclk_edge_time + HCLK_NS;
+    while (address_edge < $realtime + 1.5) begin
+      address_edge += HCLK_NS;
+    end
+    found = 1'b0;
+    while (!found) begin
+      effect = access_cycle(address_edge, 2);
+      if (address_edge > $realtime + AIM_EDGES * 10 * HCLK_NS) begin
+        stop($sformatf("aimed write %0d: no core cycle found for the HCLK edges ahead", e));
+      end
+      if (effect >= anchor) begin
+        sample = anchor_sample + (effect - anchor) / SLOT_CYCLES;
+        if (sample > last) begin
+          stop($sformatf("aimed write %0d: no HCLK edge puts its effect in cycle %0d of the slot of %s sample %0d to %0d",
+                         e, slot_cycle, stream_name, first, last));
+        end
+        found = sample >= first && (effect - anchor) % SLOT_CYCLES == slot_cycle;
+      end
+      if (!found) begin
+        address_edge += HCLK_NS;
+      end
+    end
+    aimed_sample[e] = sample;
+    aimed_slot_cycle[e] = slot_cycle;
+    #(address_edge - 1.0 - $realtime);
+    started_rx = rx_since_reset;
+    started_obs = obs_since_reset;
+    ahb_access(1'b1, address, data, 3'd2, error, value);
+    if (error) begin
+      fail($sformatf("aimed write %08h to %03h ended with ERROR", data, address));
+    end
+    aimed_timing(e, equalizer, started_rx, started_obs, rx_since_reset, obs_since_reset);
+
+    // the aim holds only if the stream kept its grid until after the write took effect
+    handshake = equalizer ? last_obs_cycle : last_rx_cycle;
+    count = equalizer ? obs_since_reset : rx_since_reset;
+    if (handshake - anchor != SLOT_CYCLES * (count - 1 - anchor_sample) || handshake <= effect) begin
+      fail($sformatf("aimed write %0d: the %s stream left its %0d-cycle grid before cycle %0d",
+                     e, stream_name, SLOT_CYCLES, effect));
+    end else begin
+      aimed_count[equalizer][slot_cycle]++;
+    end
+  endtask
+
+  // each write's entry holds its header, the window of its first candidate, and for each further candidate the
+  // outputs in which it differs from the one before, as a count and pairs of position and word
+  task automatic load_aimed();
+    int file;
+    int unsigned words[$];
+    int position;
+    int changes;
+    int slot;
+    int e;
+    file = $fopen({case_directory, "/writes.hex"}, "r");
+    if (file == 0) begin
+      return;
+    end
+    $fclose(file);
+    load_words("writes.hex", words);
+    output_event = new[expect_words.size()];
+    foreach (output_event[i]) begin
+      output_event[i] = -1;
+    end
+    position = 0;
+    e = 0;
+    while (position < words.size()) begin
+      if (position + 4 > words.size()) begin
+        stop($sformatf("writes.hex ends inside the header of write %0d", e));
+      end
+      aimed_first_sample.push_back(int'(words[position]));
+      aimed_candidates.push_back(int'(words[position + 1]));
+      aimed_first_output.push_back(int'(words[position + 2]));
+      aimed_length.push_back(int'(words[position + 3]));
+      aimed_position.push_back(aimed_words.size());
+      aimed_left.push_back('1);
+      aimed_failed.push_back(1'b0);
+      aimed_sample.push_back(-1);
+      aimed_slot_cycle.push_back(-1);
+      position += 4;
+      if (aimed_candidates[e] < 1 || aimed_candidates[e] > 64 || aimed_length[e] < 1
+          || aimed_first_output[e] + aimed_length[e] > expect_words.size() || position + aimed_length[e] > words.size()) begin
+        stop($sformatf("writes.hex: write %0d has a bad header", e));
+      end
+      for (int i = 0; i < aimed_length[e]; i++) begin
+        aimed_words.push_back(words[position + i]);
+      end
+      position += aimed_length[e];
+      for (int k = 1; k < aimed_candidates[e]; k++) begin
+        for (int i = 0; i < aimed_length[e]; i++) begin
+          aimed_words.push_back(aimed_words[aimed_words.size() - aimed_length[e]]);
+        end
+        changes = position < words.size() ? int'(words[position]) : -1;
+        if (changes < 0 || changes > aimed_length[e] || position + 1 + 2 * changes > words.size()) begin
+          stop($sformatf("writes.hex: candidate %0d of write %0d runs past the file", k, e));
+        end
+        for (int i = 0; i < changes; i++) begin
+          if (words[position + 1 + 2 * i] >= aimed_length[e]) begin
+            stop($sformatf("writes.hex: candidate %0d of write %0d changes a word outside its window", k, e));
+          end
+          slot = aimed_position[e] + k * aimed_length[e] + int'(words[position + 1 + 2 * i]);
+          aimed_words[slot] = words[position + 2 + 2 * i];
+        end
+        position += 1 + 2 * changes;
+      end
+      for (int i = aimed_first_output[e]; i < aimed_first_output[e] + aimed_length[e]; i++) begin
+        if (output_event[i] >= 0) begin
+          stop($sformatf("writes.hex: the windows of writes %0d and %0d overlap", output_event[i], e));
+        end
+        output_event[i] = e;
+      end
+      if (aimed_candidates[e] < 64) begin
+        aimed_left[e] = (64'd1 << aimed_candidates[e]) - 1;
+      end
+      e++;
+    end
+    aimed_loaded = 1'b1;
+  endtask
+
   // the master is reset with the slave, so it leaves the bus at once
   task automatic ahb_reset(input int offset, input int unsigned address, input int unsigned data);
     real now;
@@ -1016,7 +1414,8 @@ module hic_tb;
       WRITE, READ, WRITE_ERROR, STREAM, RESET_CORE, RESET_BOTH, SIZE_ERROR: return 2;
       READ_ERROR, SWITCH, WAIT, BACKPRESSURE: return 1;
       RESET_AHB: return 3;
-      SWITCH_RESET_AHB: return 4;
+      SWITCH_RESET_AHB, WRITE_AIMED: return 4;
+      POLL: return 5;
       default: return 0;
     endcase
   endfunction
@@ -1048,6 +1447,7 @@ module hic_tb;
     int unsigned word2;
     int unsigned word3;
     int unsigned word4;
+    int unsigned word5;
     logic error;
     int unsigned value;
     #0.002;
@@ -1056,6 +1456,13 @@ module hic_tb;
     load_words("expect.hex", expect_words);
     load_words("commands.hex", command_words);
     output_choice = new[expect_words.size()];
+    load_aimed();
+    foreach (poll_count[g]) begin
+      poll_busy_last[g] = -1000000;
+      poll_done_first[g] = 1000000;
+      poll_count[g] = 0;
+      poll_reads[g] = 0;
+    end
 
     // power-on reset
     #1.0;
@@ -1084,6 +1491,7 @@ module hic_tb;
       word2 = argument_count(opcode) > 1 ? argument_word(pc + 2) : 0;
       word3 = argument_count(opcode) > 2 ? argument_word(pc + 3) : 0;
       word4 = argument_count(opcode) > 3 ? argument_word(pc + 4) : 0;
+      word5 = argument_count(opcode) > 4 ? argument_word(pc + 5) : 0;
       pc += 1 + argument_count(opcode);
       progress_cycle = cycle;
       if (opcode != STREAM && opcode != WAIT_STREAM && !job_active) begin
@@ -1214,6 +1622,15 @@ module hic_tb;
           backpressure = int'(word1);
           $display("hic_tb: backpressure %0d%% from cycle %0d", backpressure, cycle);
         end
+        POLL: begin
+          wait_job();
+          if (!window_done) window_open = 1'b1;
+          poll_status(argument[0], int'(argument[15:8]), int'(word1), int'(word2), word3, word4, int'(word5),
+                      hold_before(pc));
+        end
+        WRITE_AIMED: begin
+          aimed_write(int'(argument[2:0]), word1, word2, int'(word3), int'(word4));
+        end
         FIGURES: begin
           wait_job();
           window_open = 1'b0;
@@ -1233,6 +1650,28 @@ module hic_tb;
           if (shadow_loaded) begin
             $display("hic_tb: %0d SHADOW writes in traffic, %0d outputs in flight at them taken cleaned and %0d as received",
                      shadow_writes_in_traffic, shadow_free_cleaned, shadow_free_raw);
+          end
+          if (aimed_next != aimed_first_sample.size()) begin
+            fail($sformatf("%0d aimed writes made of the %0d in writes.hex", aimed_next, aimed_first_sample.size()));
+          end
+          if (aimed_next > 0) begin
+            $display("hic_tb: aimed writes taking effect at the end of cycles s to s + 4: canceller %0d %0d %0d %0d %0d, equalizer %0d %0d %0d %0d %0d",
+                     aimed_count[0][0], aimed_count[0][1], aimed_count[0][2], aimed_count[0][3], aimed_count[0][4],
+                     aimed_count[1][0], aimed_count[1][1], aimed_count[1][2], aimed_count[1][3], aimed_count[1][4]);
+          end
+          foreach (poll_count[g]) begin
+            if (poll_count[g] > 0) begin
+              if (poll_busy_last[g] >= poll_done_first[g]) begin
+                fail($sformatf("poll group %0d: busy read %0d cycles after the aimed handshake, done already %0d cycles after it",
+                               g, poll_busy_last[g], poll_done_first[g]));
+              end else if (poll_busy_last[g] + 1 != poll_done_first[g]) begin
+                fail($sformatf("poll group %0d: busy read up to %0d cycles after the aimed handshake and done from %0d, so no read fell in the cycle in which busy fell",
+                               g, poll_busy_last[g], poll_done_first[g]));
+              end else begin
+                $display("hic_tb: poll group %0d, %0d polls and %0d reads: busy read %0d and done %0d cycles after the aimed handshake",
+                         g, poll_count[g], poll_reads[g], poll_busy_last[g], poll_done_first[g]);
+              end
+            end
           end
           $display("FIGURE cycles %0d", cycle);
           if (failures == 0) begin

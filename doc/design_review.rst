@@ -7,9 +7,10 @@ review of the plan followed and added cases 20 to 23. The shadow mode of
 release 1.1 was reviewed in the same way against the specification and the
 interface, with a small simulation of the RX ports, the sequencer and the
 output buffer with the select added, and added cases 24 to 28; it found no
-case in which an output sample is wrong. Each row gives the
-failing case, its severity, the fix now in the specification and the bench run
-or flow run that covers it. Bench runs are named as in the verification plan.
+case in which an output sample is wrong. Cases 34 to 36 are faults of release
+1.1's RTL, and case 37 is the review of the clock mux that mends case 36. Each
+row gives the failing case, its severity, the fix now in the specification and
+the bench run or flow run that covers it. Bench runs are named as in the verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -272,3 +273,62 @@ or flow run that covers it. Bench runs are named as in the verification plan.
        that pass has not yet run on a routed database.
      - ``make clock-spacing-test`` (CI), ``make clock-spacing``,
        ``make shadow-clock-spacing``, ``runs/release_1_2_eco.rst``
+   * - 34
+     - A canceller coefficient written over AHB during traffic, taking effect
+       between two reads of the same word in one slot (the I word at the end
+       of ``s + 2`` or ``s + 3``, the Q word at the end of ``s + 3`` or
+       ``s + 4``), gave that estimate a real part from one value and an
+       imaginary part from the other, at 6 and 12 taps. An equalizer tap
+       written between its product cycles tore one equalized sample in the
+       same way.
+     - serious
+     - Each multiplier of both FIRs reads its tap in the first product cycle
+       and a copy held from that cycle in the other three, so every output
+       uses each coefficient whole. The LMS and training steps land outside
+       the product window, so their timing is unchanged.
+     - ``training`` (60 writes aimed at each cycle of a slot, canceller and
+       equalizer, I and Q); ``hic_step_tb``; faults
+       ``canceller_live_coefficient``, ``equalizer_live_tap``
+   * - 35
+     - A STATUS read in the cycle in which ``TRAIN_BUSY`` or ``CAL_BUSY`` fell
+       returned neither BUSY nor DONE, since the sticky DONE flag was set one
+       edge later.
+     - moderate
+     - ``TRAIN_DONE`` is set from the finishing step at the edge at which
+       ``TRAIN_BUSY`` falls, and ``CAL_BUSY`` falls with the registered done
+       pulse, at the edge that sets ``CAL_DONE`` and writes the round's delay
+       and gain.
+     - ``training`` (64 starts with TRAIN_LEN 1 to 4, reads aimed around the
+       fall), ``calibration`` (ten aimed runs); faults
+       ``training_done_late``, ``calibration_busy_early``
+   * - 36
+     - ``clk_sel`` returning 1.5 to 4 ns after a change (A to B to A) raised
+       both clock-mux enables: each side waited only for the other enable,
+       seen through two stages, while it saw ``clk_sel`` through four. The
+       core clock then had phases down to 105 ps.
+     - serious
+     - A token passes between the sides and only its holder raises its
+       enable. A side passes it on once its own enable is low, and a side
+       that receives it when ``clk_sel`` has already returned passes it back.
+       The hand-over adds up to 4 CLK_A and 3 CLK_B edges to a start in mode
+       B, so the release after ``rst_n`` is now at most 14.6 ns.
+     - ``switch_back`` in modes A and B (``clock_switch`` bench,
+       ``make sim-clock-switch``), ``resets``; fault
+       ``clock_mux_enable_race``
+   * - 37
+     - The token mux was reviewed again by working edge sequences through a
+       model of it (about 100,000 waveforms, ``clk_sel`` glitches and resets
+       at every phase) and random runs of its RTL. No overlap, short phase or
+       deadlock was found within the rules. Four statements of the
+       specification were wrong: the core sees three edges in reset even
+       during a switch, the ready hold lasts 16 cycles of the new clock, a
+       ``clk_sel`` change during the core's reset hold starts a hold, and the
+       enables are apart from power-up.
+     - minor
+     - The specification's clocking and reset sections now state the hold as
+       16 core cycles of which two to four can fall on the old clock, that a
+       change seen during the reset hold starts none, that a reset during a
+       switch acts after the clock restarts, that the enables are apart once
+       ``rst_n`` has passed both synchronizers, and the release bound with
+       ``clk_sel`` steady.
+     - ``switch_back``, ``resets``, ``switch``

@@ -351,10 +351,6 @@ The review findings are numbered as in the design review.
        last update falls due
      - DELAY, GAIN_I, GAIN_Q, STATUS and CLAMP as the model; ``CAL_BUSY`` or
        ``CAL_DONE`` in every read; findings 4, 12, 15
-   * - ``+test=registers``
-     - reset values, every RW field, W1 and W1C bits, D clamping, other sizes,
-       coefficients, adjacent capture samples, unmapped addresses
-     - read values and responses; findings 3, 15
    * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+7``
      - from a random start, ``rst_n`` alone in each cycle of a slot with and
        without ``rxo_tready`` held, ``hresetn`` alone during a transfer,
@@ -382,6 +378,13 @@ The review findings are numbered as in the design review.
        core reset with the observation one sample late, and one with both
        streams offered from the rise of ``rst_n``
      - bit-exact pairing by sample number; findings 16, 20, 22
+   * - ``+test=shadow``
+     - the register-map sequence (reset values, every RW field, W1 and W1C
+       bits, D clamping, other sizes, coefficients, adjacent capture samples,
+       unmapped addresses), then ``SHADOW`` written in traffic in both modes,
+       training and calibration with ``SHADOW`` at 1
+     - read values and responses; each output the cleaned or the RX sample
+       as ``SHADOW`` selects; findings 3, 15, 24 to 28
 
 Gate-level runs from random memory contents (findings 5 and 7) and scan shift
 are checked outside this bench.

@@ -340,7 +340,7 @@ The review findings are numbered as in the design review.
        taps 0 and 5 written in traffic, each aimed at every cycle of a slot
      - ERROR during training, TRAIN_DONE, equalizer taps bit-exact;
        ``TRAIN_BUSY`` or ``TRAIN_DONE`` in every read; every estimate and
-       equalized sample uses a written word whole; findings 2, 17, 21
+       equalized sample uses a written word whole; findings 2, 17, 21, 34, 35
    * - ``+test=calibration``
      - calibration from a delay and gain error, on the square and the cube
        term, and one driven to a clamp; four rounds on a constant basis whose
@@ -350,7 +350,7 @@ The review findings are numbered as in the design review.
        cycles after the handshake of RX sample n0 + 1015, in whose slot the
        last update falls due
      - DELAY, GAIN_I, GAIN_Q, STATUS and CLAMP as the model; ``CAL_BUSY`` or
-       ``CAL_DONE`` in every read; findings 4, 12, 15
+       ``CAL_DONE`` in every read; findings 4, 12, 15, 35
    * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+7``
      - from a random start, ``rst_n`` alone in each cycle of a slot with and
        without ``rxo_tready`` held, ``hresetn`` alone during a transfer,

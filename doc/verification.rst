@@ -331,7 +331,8 @@ checks but not in its bench check or at a release.
      - every phase of the core clock at least 400 ps, never both clock enables
        high, each enable changing only while its clock is low (findings 6
        and 8); the core clock back on the selected side after each return of
-       ``clk_sel``
+       ``clk_sel``; ``rxi_tready`` and ``obs_tready`` each high at most once
+       in any 5 cycles of the core clock
    * - ``hic_step_tb``
      - eleven of the twelve runs of ``hic_tb``, all but ``resets`` in mode B
      - coefficient step timing, below
@@ -355,6 +356,18 @@ take up the streams 30 ns after a ``clk_sel`` change, so from 30 ns after each
 return the next eight cycles of the selected clock must each reach the core
 clock, with only that side's enable high. Each return prints one line with its
 order, width, phases and result.
+
+``hic_tb`` counts its cycles on the clock that ``clk_sel`` selects. A pulse can
+stop the core clock for an edge of that clock or move it to the other clock
+without the core's synchronizer seeing the pulse at all. A 1.0 ns pulse in
+mode B can fall between two rising edges of CLK_B and still be taken by the
+mux on a falling edge, which stops the core clock for one CLK_B cycle, and a
+ready raised in the core cycle before is then sampled high in two cycles of
+the bench. While a return is in progress, ``clock_switch`` therefore marks
+each cycle of ``hic_tb`` in which the core clock did not follow the counted
+clock (the counted side's enable low or the other side's enable high), and
+``hic_tb`` compares no two readies across a marked cycle. ``clock_switch``
+checks the ready spacing itself on the edges of the core clock, in every run.
 
 ``hic_step_tb`` (``tb/hic_step_check.sv``) binds a checker into
 ``hic_canceller``. The checker keeps its own copy of the coefficient bank,
@@ -447,8 +460,8 @@ each was seen to fail on a bad input.
   100.7 ps after CLK_A. Its cell models have no delay, so its shortest phase
   is the ideal half period. With the mux of commit 8cb53fd, whose enables
   each wait only for the other enable, ``switch_back`` fails in mode A with
-  both enables high in 89 of the 216 returns (widths of 1.5 to 4.0 ns) and
-  phases down to 123 ps. No return in mode B raises both enables.
+  both enables high in 91 of the 216 returns (widths of 1.5 to 4.0 ns) and
+  phases down to 105 ps. No return in mode B raises both enables.
 * ``make clock-duty``: the rise and fall arrivals of the core clock at the
   select output, after the root inverter and at the sinks, in func_A and func_B
   at SS, TT and FF, one corner a session, and from them the shortest high and

@@ -150,6 +150,9 @@ module hic_tb;
   real drive_time = -1.0;
   logic cycle_select = 1'b0;
 
+  // set from outside, by a bench that forces clk_sel, while the core clock is off the clock counted here
+  logic clock_moved = 1'b0;
+
   // stream job
   logic job_active = 1'b0;
   int job_rx_count = 0;
@@ -201,6 +204,7 @@ module hic_tb;
   logic last_obs_ready_select = 1'b0;
   int quiet_until_cycle = -1;
   int switch_cycle = -100;
+  int clock_moved_cycle = -100;
   int outputs_checked = 0;
   int ahb_accesses = 0;
   real release_time = -1.0;
@@ -224,6 +228,7 @@ module hic_tb;
   logic sampled_checks_on = 1'b0;
   logic sampled_rst_n = 1'b1;
   logic sampled_select = 1'b0;
+  logic sampled_clock_moved = 1'b0;
   logic sampled_offer_in_reset = 1'b0;
   logic driving_offer_in_reset = 1'b0;
   logic sampled_obs_tvalid = 1'b0;
@@ -435,6 +440,8 @@ module hic_tb;
     sampled_checks_on = checks_on;
     sampled_rst_n = rst_n;
     sampled_select = cycle_select;
+    sampled_clock_moved = clock_moved;
+    clock_moved = 1'b0;
     sampled_offer_in_reset = driving_offer_in_reset;
     sampled_obs_tvalid = obs_tvalid;
     sampled_obs_tready = obs_tready;
@@ -518,16 +525,23 @@ module hic_tb;
     // ready spacing and observation lead
     // the core runs on the old clock for a few cycles after a switch, so cycles of two clocks are not compared.
     // until the core can have seen the change, its readies follow the old clock but are sampled on the new one.
+    // a clk_sel pulse can also stop or move the core clock without the core seeing it, and one core cycle then
+    // spans two cycles here, so no pair of cycles is compared across a cycle in which the core clock moved.
+    if (sampled_clock_moved) begin
+      clock_moved_cycle = c;
+    end
     handover = c > switch_cycle && c < switch_cycle + SWITCH_QUIET_FROM;
     if (sampled_rxi_tready) begin
-      if (c - last_rxi_ready_cycle < SLOT_CYCLES && last_rxi_ready_select == sampled_select && !handover) begin
+      if (c - last_rxi_ready_cycle < SLOT_CYCLES && last_rxi_ready_select == sampled_select && !handover
+          && clock_moved_cycle <= last_rxi_ready_cycle) begin
         fail($sformatf("rxi_tready high in cycles %0d and %0d", last_rxi_ready_cycle, c));
       end
       last_rxi_ready_cycle = c;
       last_rxi_ready_select = sampled_select;
     end
     if (sampled_obs_tready) begin
-      if (c - last_obs_ready_cycle < SLOT_CYCLES && last_obs_ready_select == sampled_select && !handover) begin
+      if (c - last_obs_ready_cycle < SLOT_CYCLES && last_obs_ready_select == sampled_select && !handover
+          && clock_moved_cycle <= last_obs_ready_cycle) begin
         fail($sformatf("obs_tready high in cycles %0d and %0d", last_obs_ready_cycle, c));
       end
       last_obs_ready_cycle = c;

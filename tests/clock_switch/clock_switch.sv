@@ -211,6 +211,40 @@ module clock_switch;
     end
   end
 
+  // core clock off the counted clock
+  // the bench counts edges of the clock that clk_sel selects. during a pulse of clk_sel the core clock can skip
+  // such an edge or run on the other clock, which the core need not see, so the bench is told which of its
+  // cycles to leave out of its ready spacing.
+  always @(en_a or en_b or bench.cycle or bench.cycle_select) begin
+    if (returning && (bench.cycle_select ? en_b !== 1'b1 || en_a !== 1'b0 : en_a !== 1'b1 || en_b !== 1'b0)) begin
+      bench.clock_moved = 1'b1;
+    end
+  end
+
+  // ready spacing in core cycles
+  int core_cycle = 0;
+  int last_rxi_ready_core = -100;
+  int last_obs_ready_core = -100;
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+    #0.05;
+    if (armed && rst_n === 1'b1) begin
+      if (bench.rxi_tready === 1'b1) begin
+        if (core_cycle - last_rxi_ready_core < bench.SLOT_CYCLES) begin
+          fail($sformatf("rxi_tready high in core cycles %0d and %0d", last_rxi_ready_core, core_cycle));
+        end
+        last_rxi_ready_core = core_cycle;
+      end
+      if (bench.obs_tready === 1'b1) begin
+        if (core_cycle - last_obs_ready_core < bench.SLOT_CYCLES) begin
+          fail($sformatf("obs_tready high in core cycles %0d and %0d", last_obs_ready_core, core_cycle));
+        end
+        last_obs_ready_core = core_cycle;
+      end
+    end
+  end
+
   // traffic between switches
   // each clk_sel change starts a segment. every segment after a switch must carry outputs of both streams,
   // and, with backpressure, cycles in which rxo_tready holds an offered output outside the bench's own hold

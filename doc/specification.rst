@@ -381,10 +381,13 @@ a two-stage synchronizer on the core clock) the block holds ``obs_tready`` and
 ``rxi_tready`` low for 16 core cycles, accepts no new stream sample and the
 bridge waits. Two to four of those cycles can fall before the old clock stops,
 so the readies first rise in cycle 14 or 15 of the new clock. A change that the
-core sees while its reset is held starts no hold. A sample already accepted
-completes its slot and is offered at ``s + 4``. An output sample already offered
-stays on ``rxo_tdata`` with ``rxo_tvalid`` high until it is taken. Both clocks
-must run whenever ``rst_n`` changes or ``clk_sel`` changes.
+core sees while its reset is held starts no hold, and neither does a pulse of
+``clk_sel`` that its synchronizer misses, though the mux can still drop one
+clock cycle for it. The neighbors therefore hold the streams around every change
+of ``clk_sel``. A sample already accepted completes its slot and is offered at
+``s + 4``. An output sample already offered stays on ``rxo_tdata`` with
+``rxo_tvalid`` high until it is taken. Both clocks must run whenever ``rst_n``
+changes or ``clk_sel`` changes.
 
 Register access in the core
 ---------------------------

@@ -503,6 +503,22 @@ for {set pass 1} {$pass <= $balance_passes + 1} {incr pass} {
 # of the driver, where the clock is inverted, they took 4 ps off the high phase of its registers (trial).
 set gate_driver_inverter [[ord::get_db] findMaster $clock_gate_inverter]
 set move_radius 40.0
+set tap_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set tap_index 0
+
+# place of the pin of a net nearest to a point, in database units
+proc net_nearest_location {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set location [list $ix $iy]
+    }
+  }
+  return $location
+}
 set inverted_nets {}
 foreach net [$block getNets] {
   set driver [driver_of $net]
@@ -532,8 +548,28 @@ foreach entry $late_gates {
     }
   }
   if {$best eq ""} {
-    utl::info FLW 76 [format "%s: %.1f ps late, no register tree net carrying the clock inverted within %.0f um" \
-      [[$output getInst] getName] $error $move_radius]
+    # out of reach: the nearest such net, through a tap buffer at its nearest pin, so that the long wire
+    # to the gate loads the tap and not the top of the register tree
+    foreach net $inverted_nets {
+      set distance [expr {double([net_distance $net $pin_x $pin_y]) / $dbu}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    set tap [odb::dbInst_create $block $tap_master "clock_tap_[incr tap_index]"]
+    set tap_net [odb::dbNet_create $block "clock_tap_net_$tap_index"]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect $best
+    [$tap findITerm Y] connect $tap_net
+    lassign [net_nearest_location $best $pin_x $pin_y] tap_x tap_y
+    $tap setLocation $tap_x $tap_y
+    $tap setPlacementStatus PLACED
+    $gate_driver swapMaster $gate_driver_inverter
+    $pin connect $tap_net
+    lappend moved_up [list $pin $output]
+    utl::info FLW 78 [format "%s: %s, %.1f ps late, now an inverter behind %s on %s, %.1f um away" \
+      [[$output getInst] getName] [$gate_driver getName] $error [$tap getName] [$best getName] $best_distance]
     continue
   }
   $gate_driver swapMaster $gate_driver_inverter

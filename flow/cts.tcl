@@ -503,8 +503,26 @@ for {set pass 1} {$pass <= $balance_passes + 1} {incr pass} {
 # of the driver, where the clock is inverted, they took 4 ps off the high phase of its registers (trial).
 set gate_driver_inverter [[ord::get_db] findMaster $clock_gate_inverter]
 set move_radius 40.0
-set tap_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set tap_master [[ord::get_db] findMaster [lindex $clock_buffers 1]]
 set tap_index 0
+set tap_wire_delay 0.3
+
+# latest arrival of the core clock's rising edge at a pin that carries it inverted, at SS, in ps
+proc inverted_arrival {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set latency ""
+  set paths [[lindex [$pin vertices] 0] path_iterator fall max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ SS \S+ CLK_A \^ \(clock prop\)} [$path tag]]} continue
+    set arrival [sta::time_sta_ui [$path arrival]]
+    if {$latency eq "" || $arrival > $latency} {
+      set latency $arrival
+    }
+  }
+  $paths finish
+  return $latency
+}
 
 # place of the pin of a net nearest to a point, in database units
 proc net_nearest_location {net x y} {
@@ -548,21 +566,30 @@ foreach entry $late_gates {
     }
   }
   if {$best eq ""} {
-    # out of reach: the nearest such net, through a tap buffer at its nearest pin, so that the long wire
-    # to the gate loads the tap and not the top of the register tree
+    # out of reach: the inverted net that brings the clock to the gate's driver first, counting the wire
+    # at tap_wire_delay, through a tap buffer at its nearest pin, so that the long wire loads the tap and
+    # not the top of the register tree. the delay rounds below then bring the gate to the target.
+    set best_cost ""
     foreach net $inverted_nets {
       set distance [expr {double([net_distance $net $pin_x $pin_y]) / $dbu}]
-      if {$best eq "" || $distance < $best_distance} {
+      set arrival [inverted_arrival [[driver_of $net] findITerm Y]]
+      if {$arrival eq ""} continue
+      set cost [expr {$arrival + $tap_wire_delay * $distance}]
+      if {$best_cost eq "" || $cost < $best_cost} {
         set best $net
         set best_distance $distance
+        set best_cost $cost
       }
     }
+    if {$best eq ""} {
+      utl::error FLW 79 "no inverted register tree net for [[$output getInst] getName]"
+    }
+    lassign [net_nearest_location $best $pin_x $pin_y] tap_x tap_y
     set tap [odb::dbInst_create $block $tap_master "clock_tap_[incr tap_index]"]
     set tap_net [odb::dbNet_create $block "clock_tap_net_$tap_index"]
     $tap_net setSigType CLOCK
     [$tap findITerm A] connect $best
     [$tap findITerm Y] connect $tap_net
-    lassign [net_nearest_location $best $pin_x $pin_y] tap_x tap_y
     $tap setLocation $tap_x $tap_y
     $tap setPlacementStatus PLACED
     $gate_driver swapMaster $gate_driver_inverter

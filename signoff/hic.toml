@@ -140,7 +140,8 @@ fails = "bench"
 patch = "tests/faults/calibration_busy_early.patch"
 fails = "bench"
 
-# the switch-back runs are in the clock_switch bench, which the coverage check runs
+# the switch-back runs of the project's clock-switch simulation catch this one
 [[fault]]
 patch = "tests/faults/clock_mux_enable_race.patch"
-fails = "coverage"
+command = "make sim-clock-switch"
+says = "en_a and en_b both high"

@@ -180,8 +180,8 @@ or flow run that covers it. Bench runs are named as in the verification plan.
      - moderate
      - A sample keeps the value it entered the output buffer with; samples
        not yet in the buffer switch once, at a free point.
-     - ``shadow`` (writes under 30% backpressure; the bench's check that
-       ``rxo_tdata`` holds while valid)
+     - ``shadow`` (writes under 30% backpressure and with ``rxo_tready``
+       held low; the bench's check that ``rxo_tdata`` holds while valid)
    * - 25
      - A sample accepted just before a clock switch is seen: the clocking
        text said the block issues no new output sample during the hold, but
@@ -222,8 +222,7 @@ or flow run that covers it. Bench runs are named as in the verification plan.
        takes effect to the old value, and writes ``SHADOW`` twice with
        ``rxo_tready`` held low, so that the buffer is full while it changes.
        It fails if no output waited in the buffer during a write.
-     - ``shadow`` of release 1.2 (``+cases=release_1.2``); fault
-       ``r12_shadow_buffer_select``
+     - ``shadow``; fault ``shadow_buffer_select``
    * - 30
      - Release 1.1's shadow run required the new value only for RX handshakes
        after the end of the AHB write, about 20 core cycles after the write
@@ -236,9 +235,9 @@ or flow run that covers it. Bench runs are named as in the verification plan.
        old value. Aimed writes put a handshake in the last cycle before that
        edge and in the first after it, in both modes, and the run fails if
        either is not reached. The request edge and the synchronizer depth are
-       to be stated in the specification's register-access section.
-     - ``shadow`` of release 1.2; faults ``r12_shadow_late_sample``,
-       ``r12_shadow_late_cycle``, ``r12_shadow_early_cycle``
+       stated in the specification's register-access section.
+     - ``shadow``; faults ``shadow_late_sample``, ``shadow_late_cycle``,
+       ``shadow_early_cycle``
    * - 31
      - A ``SHADOW`` write during a core reset, one waiting in the bridge as
        ``rst_n`` falls, and one that ``hresetn`` ends were not tested.
@@ -249,8 +248,8 @@ or flow run that covers it. Bench runs are named as in the verification plan.
        outputs agree with it, switching once at most. ``hresetn`` alone keeps
        ``SHADOW``. When such a write takes effect is not fixed by the
        interface, so its switch point is held only to those bounds.
-     - ``shadow`` of release 1.2; faults ``r12_shadow_request_after_reset``,
-       ``r12_shadow_bus_reset``
+     - ``shadow``; faults ``shadow_request_after_reset``,
+       ``shadow_bus_reset``
    * - 32
      - The check in release 1.1's ECO that no new net takes the name of a cell
        was never seen to fail, though trial B of that ECO had made such nets.

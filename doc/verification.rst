@@ -103,7 +103,8 @@ Commands
 ====================  =========================================================
 Command               Bench action
 ====================  =========================================================
-``WRITE``             AHB write; OKAY required
+``WRITE``             AHB write; OKAY required; argument 1 or 2 aims a
+                      ``CTRL`` write at the switch point of ``SHADOW``
 ``READ``              AHB read; OKAY and the given data required
 ``WRITE_ERROR``       AHB write; ERROR required
 ``READ_ERROR``        AHB read; ERROR required
@@ -119,6 +120,12 @@ Command               Bench action
                       HCLK cycles after its address phase (0.1 ns after it for
                       an offset of 0); the next access starts in the first HCLK
                       cycle after ``hresetn`` rises
+``READ_EITHER``       AHB read after a write that ``hresetn`` ended; OKAY and
+                      the old or the written value required
+``RESET_WRITE``       AHB write that meets a core reset of 20 ns, made during
+                      the reset or waiting in the bridge as ``rst_n`` falls;
+                      ERROR required
+``OUTPUT_HOLD``       holds ``rxo_tready`` low (argument 1) or releases it (0)
 ``SWITCH``            ``clk_sel`` change with the streams idle, then 40 cycles of
                       the new clock
 ``SWITCH_RESET_AHB``  AHB write whose address phase ends just before a
@@ -554,29 +561,119 @@ tree of commit 7e484ee with one leaf buffer swapped for an inverter (9 of
 Shadow mode
 -----------
 
-The run ``shadow`` begins with the register-map sequence of ``registers``, then
-sets and clears ``SHADOW`` three times in traffic in mode A under 30% random
-backpressure. It trains and calibrates with ``SHADOW`` at 1 and reads the
-coefficients, the delay and the gain back, then switches to mode B with
-``SHADOW`` still at 1 and toggles it three times more. Each output is compared
-with the model's cleaned sample (``expect.hex``) or the RX sample
-(``shadow.hex``). A sample whose RX handshake follows the end of the ``CTRL``
-write must take the new value, and a sample not yet taken when the write starts
-may take either whole value and nothing else. That is looser than the interface,
-under which a sample already in the output buffer keeps the old value. The
-bench's check that ``rxo_tdata`` holds while ``rxo_tvalid`` is high covers only
-the port register. The bench sees only the end of the AHB write, so a select
-that lags by up to about 20 core cycles passes. No ``SHADOW`` write during
-``hresetn`` or a core reset is made.
+The run ``shadow`` holds every output to the switch point of ``SHADOW`` that the
+interface specification gives. It begins with the register-map sequence of
+``registers``, so that ``CTRL`` bit 2 is written and read back like every other
+field. Each output is compared with the model's cleaned sample (``expect.hex``)
+or the RX sample (``shadow.hex``), as the value of ``SHADOW`` that applies to
+its RX handshake selects.
+
+The bench takes the request edge of a ``CTRL`` write as the HCLK edge one cycle
+after its address phase ends, which is the edge that ends the first data-phase
+cycle. An RX sample whose handshake is in a core cycle that starts after that
+edge must take the new value, and every earlier sample must keep the old one,
+including the samples still in the output buffer. Only a handshake in a cycle
+that starts within 10 ps of the request edge may take either whole value,
+because the synchronizer may then take the request at either core edge. The
+first access after a reset may raise its request one HCLK cycle later, so the
+bench stops on a case that changes ``SHADOW`` in that access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - ``SHADOW`` writes of the run
+     - Required outcome
+   * - set, then a core reset
+     - ``CTRL`` reads 0 after the reset
+   * - three that meet a core reset: one made during the reset, and two
+       waiting in the bridge as ``rst_n`` falls, in the middle of the first
+       data-phase cycle and 1 ns after the request edge; canceller tap 0 is
+       at unity, so that the cleaned and the RX samples differ
+     - ERROR, then ``CTRL`` reads 0 and every output is cleaned
+   * - six in mode A and four in mode B at fixed spacing without
+       backpressure, aimed in turn so that an RX handshake falls in the first
+       core cycle after the request edge or in the cycle in which the edge
+       falls
+     - the switch point above; each mode reaches both cycles
+   * - three in mode A and three in mode B under 30% random backpressure
+     - the switch point above
+   * - two with ``rxo_tready`` held low from 40 cycles before the write until
+       after the read of ``CTRL``, so that the output buffer is full and the
+       RX stream stalled
+     - two outputs waiting as the write applies, both taken with the old
+       value
+   * - four that ``hresetn`` ends, 0.1 ns after the address phase starts and
+       0.1 ns after each of the next three HCLK edges
+     - the next read of ``CTRL`` returns the old or the written value, and
+       the outputs agree with it
+   * - none, but ``hresetn`` alone during a ``TRAIN_LEN`` write in traffic
+       while ``SHADOW`` is 1
+     - ``SHADOW`` reads 1 and the RX samples leave unchanged
+   * - none, while training and calibrating with ``SHADOW`` at 1 and across
+       the switch to mode B
+     - RX samples at the output; coefficients, delay, gain and capture words
+       as the model
+
+The interface fixes neither whether nor when a write that ``hresetn`` ends takes
+effect, so its outputs are held to bounds. From its request edge to the next
+read of ``CTRL`` each output may take either value, and may change to the new
+value once. If the read returns the old value, no output may have taken the new
+one. If it returns the new value, no sample whose handshake precedes the request
+edge may take it, and every sample accepted after the read must. A write whose address phase
+``hresetn`` cut short must have no effect.
+
+At its end the run fails unless, in each mode in which ``SHADOW`` was written in
+traffic, an RX handshake fell in the last core cycle before a request edge and
+one in the first cycle after it, and unless some output waited in the buffer
+while ``SHADOW`` changed and left with the old value. The counts of the run:
+
+=======================================================  ======  ======
+Count                                                    Mode A  Mode B
+=======================================================  ======  ======
+``SHADOW`` writes in traffic                             11      7
+RX handshakes in the cycle of the request edge           3       3
+RX handshakes in the first cycle after the request edge  3       2
+=======================================================  ======  ======
+
+Twelve outputs waited in the buffer while ``SHADOW`` changed, both held writes
+found two outputs waiting, and no handshake fell within 10 ps of a request edge,
+so the allowance for either value there is not exercised. Of the four writes
+that ``hresetn`` ended, the one cut in its address phase and the one cut just
+after it had no effect and the two later ones took effect, with 35 outputs taken
+while either value could hold.
 
 ``model/test_model.py`` runs one session of tracking, training and two
 calibration rounds with ``SHADOW`` at 0 and at 1 and requires the same
 coefficients, delay, gain and capture memories, and checks that the output
-equals the RX input while ``SHADOW`` is 1. Four faults planted in the shadow
-lines fail the bench (``[[fault]]`` in ``signoff/hic.toml``): the select
-inverted, ``SHADOW`` written from bit 3, CTRL bit 2 read as 0, and only the Q
-half selected. The register run ``registers`` has a case in ``tests/cases`` but
-is not among the twelve runs, since ``shadow`` begins with the same sequence.
+equals the RX input while ``SHADOW`` is 1. Ten faults planted in the RTL fail
+the bench (``[[fault]]`` in ``signoff/hic.toml``). The inverted select fails
+every run, and each of the others fails the run ``shadow`` alone:
+
+==================================  =============================================
+Fault (``tests/faults/``)           First failure
+==================================  =============================================
+``shadow_select_inverted``          the first output in which the cleaned and
+                                    the RX sample differ
+``shadow_wrong_bit``                ``CTRL`` reads 1 after a write of 5
+``shadow_read_zero``                ``CTRL`` reads 3 after a write of 0xFFFFFCFF
+``shadow_half_select``              an RX sample leaves with a cleaned I half
+``shadow_late_cycle``               the first sample after an aimed write that
+                                    sets ``SHADOW`` leaves cleaned
+``shadow_early_cycle``              the sample in the cycle of the request edge
+                                    of an aimed write takes the new value
+``shadow_late_sample``              as ``shadow_late_cycle``
+``shadow_buffer_select``            as ``shadow_early_cycle``: a sample already
+                                    in the buffer changes with ``SHADOW``
+``shadow_bus_reset``                RX samples leave cleaned while ``hresetn``
+                                    is low, at the first ``CTRL`` write that it
+                                    ends
+``shadow_request_after_reset``      ``CTRL`` reads 5 after a write that waited in
+                                    the bridge through a core reset
+==================================  =============================================
+
+The register run ``registers`` has a case in ``tests/cases`` but is not
+among the twelve runs, since ``shadow`` begins with the same sequence.
 
 The clock-spacing check (``scripts/clock_spacing.py``) lists the four planted
 wires of a small database built from the kit's LEFs and none of its allowed

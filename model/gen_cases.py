@@ -45,6 +45,9 @@ SIZE_ERROR = 0x0F
 SWITCH_RESET_AHB = 0x10
 SHADOW_EXPECT = 0x11
 BACKPRESSURE = 0x12
+OUTPUT_HOLD = 0x13
+RESET_WRITE = 0x14
+READ_EITHER = 0x15
 POLL = 0x16
 WRITE_AIMED = 0x17
 
@@ -53,6 +56,11 @@ MAX_SAMPLES = 32000
 # slots in which an aimed write may take effect, from the stream's sample AIMED_FIRST on
 AIMED_FIRST = 8
 AIMED_SLOTS = 14
+
+# a SHADOW write aimed so that an RX handshake falls in the first core cycle that takes it, or in the last that
+# does not
+AIM_FIRST_NEW = 1
+AIM_LAST_OLD = 2
 
 
 class TornModel(hic.HicModel):
@@ -91,6 +99,7 @@ class Run:
         self.aimed = []
         self.settled = True
         self.uncertain = set()
+        self.either = {}
 
         # expect.hex then holds every output with SHADOW at 0, and shadow.hex with SHADOW at 1
         if shadow:
@@ -107,11 +116,13 @@ class Run:
             self.settled = True
 
     # register accesses
-    def write(self, address, data):
+    def write(self, address, data, aim=0):
+        assert aim in (0, AIM_FIRST_NEW, AIM_LAST_OLD)
         self.settle()
         self.uncertain.discard(address)
+        self.either.pop(address, None)
         assert self.model.write(address, data) == hic.OKAY
-        self.command(WRITE, 0, address, data)
+        self.command(WRITE, aim, address, data)
 
     def read(self, address):
         self.settle()
@@ -124,6 +135,11 @@ class Run:
     def write_error(self, address, data):
         assert self.model.write(address, data) == hic.ERROR
         self.command(WRITE_ERROR, 0, address, data)
+
+    # after a write that hresetn ended, the old or the written value
+    def read_either(self, address):
+        assert address in self.uncertain
+        self.command(READ_EITHER, 0, address, *self.either[address])
 
     def read_error(self, address):
         assert self.model.read(address)[0] == hic.ERROR
@@ -272,9 +288,22 @@ class Run:
         self.settled = True
 
     def reset_ahb(self, offset, address, data):
-        assert address in (hic.TRAIN_LEN, hic.CAL_CFG)
+        if address == hic.CTRL:
+            old = self.model.register(hic.CTRL)
+            assert data ^ old == hic.SHADOW, "only SHADOW may change in a CTRL write that hresetn ends"
+            self.either[address] = (old, data)
+        else:
+            assert address in (hic.TRAIN_LEN, hic.CAL_CFG)
         self.uncertain.add(address)
         self.command(RESET_AHB, 0, offset, address, data)
+
+    # a write that a core reset meets: made during the reset (when 0), or waiting in the bridge as rst_n falls in
+    # its first data-phase cycle (1) or 1 ns after its request is raised (2); it ends with ERROR and has no effect
+    def reset_write(self, offset, when, address, data):
+        assert 0 <= offset <= 7 and when in (0, 1, 2)
+        self.model.reset_core()
+        self.command(RESET_WRITE, when << 2, offset, len(self.expect), address, data)
+        self.settled = True
 
     def switch(self, select):
         self.command(SWITCH, 0, select)
@@ -293,6 +322,9 @@ class Run:
     def backpressure(self, percent):
         assert 0 <= percent <= 90
         self.command(BACKPRESSURE, 0, percent)
+
+    def output_hold(self, hold):
+        self.command(OUTPUT_HOLD, 0, int(hold))
 
     def figures(self):
         self.command(FIGURES)
@@ -1008,6 +1040,33 @@ def shadow_in_traffic(run, control, lead_cycles):
     run.wait_stream()
 
 
+# the bench picks the moment of the write, at fixed spacing and without backpressure
+def shadow_aimed(run, control, aim):
+    run.stream(150, 150, background=True)
+    run.write(hic.CTRL, control, aim)
+    run.read(hic.CTRL)
+    run.wait_stream()
+
+
+# the output buffer is full and the RX stream stalled while the write takes effect
+def shadow_held(run, control):
+    run.stream(150, 150, background=True)
+    run.wait(100)
+    run.output_hold(True)
+    run.wait(40)
+    run.write(hic.CTRL, control)
+    run.read(hic.CTRL)
+    run.output_hold(False)
+    run.wait_stream()
+
+
+def shadow_toggles(run, count):
+    control = run.model.register(hic.CTRL)
+    for k in range(count):
+        control ^= hic.SHADOW
+        shadow_aimed(run, control, AIM_FIRST_NEW if k % 2 == 0 else AIM_LAST_OLD)
+
+
 def shadow(taps):
     first = signals.Scenario(17, 3072)
     second = signals.Scenario(24, 8192, square=0.5, cube=1.0)
@@ -1022,10 +1081,26 @@ def shadow(taps):
     run.stream(20, 20)
     run.reset_core(2)
     reset_state(run)
+
+    # a SHADOW write that meets a core reset ends with ERROR and leaves SHADOW at 0. from the reset values with
+    # one unit tap the square term reaches the output, so that cleaned and RX samples differ.
+    for when in (0, 1, 2):
+        run.write(hic.CANCEL_COEF, hic.UNIT)
+        run.stream(40, 40)
+        run.reset_write(1 + when, when, hic.CTRL, hic.ADAPT | hic.SHADOW)
+        run.read(hic.CTRL)
+    run.write(hic.CANCEL_COEF, hic.UNIT)
+    run.stream(40, 40)
+    run.reset_core(0)
+    reset_state(run)
+
     origin = run.obs_position
     run.append(second.rx, second.obs)
     run.tracking(40, 20)
     run.stream(800, 800)
+
+    # set and cleared with an RX handshake in the last core cycle before each write takes effect, or in the first
+    shadow_toggles(run, 6)
 
     # set and cleared in traffic with the output held at random, some samples in flight at each write
     run.backpressure(30)
@@ -1033,6 +1108,29 @@ def shadow(taps):
     run.stream(100, 100)
     shadow_in_traffic(run, hic.ADAPT, 330)
     shadow_in_traffic(run, hic.ADAPT | hic.SHADOW, 270)
+
+    # written while the output buffer holds its samples
+    shadow_held(run, hic.ADAPT)
+    shadow_held(run, hic.ADAPT | hic.SHADOW)
+
+    # writes that hresetn ends at each point of the transfer; either value may hold afterwards
+    for offset in range(4):
+        control = run.model.register(hic.CTRL)
+        run.stream(100, 100, background=True)
+        run.wait(120)
+        run.reset_ahb(offset, hic.CTRL, control ^ hic.SHADOW)
+        run.read_either(hic.CTRL)
+        run.wait_stream()
+        run.write(hic.CTRL, control ^ hic.SHADOW)
+    assert run.model.read(hic.CTRL) == (hic.OKAY, hic.ADAPT | hic.SHADOW)
+
+    # hresetn alone keeps SHADOW
+    run.stream(100, 100, background=True)
+    run.wait(120)
+    run.reset_ahb(2, hic.TRAIN_LEN, 0x55)
+    run.read(hic.CTRL)
+    run.write(hic.TRAIN_LEN, 0x80)
+    run.wait_stream()
     run.read_cancel()
 
     # training while SHADOW is 1, with ADAPT at 0 so that no canceller step meets its end
@@ -1071,7 +1169,10 @@ def shadow(taps):
 
     # mode B, SHADOW still 1 across the switch
     run.switch(1)
+    run.backpressure(0)
     run.stream(100, 100)
+    shadow_toggles(run, 4)
+    run.backpressure(30)
     shadow_in_traffic(run, hic.ADAPT, 350)
     shadow_in_traffic(run, hic.ADAPT | hic.SHADOW, 410)
     shadow_in_traffic(run, hic.ADAPT, 290)

@@ -123,6 +123,31 @@ fails = "bench"
 patch = "tests/faults/shadow_half_select.patch"
 fails = "bench"
 
+# the switch point of a SHADOW write, the samples in the output buffer, and the resets it meets
+[[fault]]
+patch = "tests/faults/shadow_late_cycle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/shadow_early_cycle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/shadow_late_sample.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/shadow_buffer_select.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/shadow_bus_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/shadow_request_after_reset.patch"
+fails = "bench"
+
 # coefficients read whole, STATUS showing BUSY or DONE, and the token of the clock mux
 [[fault]]
 patch = "tests/faults/canceller_live_coefficient.patch"

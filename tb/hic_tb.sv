@@ -21,14 +21,27 @@ module hic_tb;
   localparam int SWITCH_RESET_AHB = 'h10;
   localparam int SHADOW_EXPECT = 'h11;
   localparam int BACKPRESSURE = 'h12;
+  localparam int OUTPUT_HOLD = 'h13;
+  localparam int RESET_WRITE = 'h14;
+  localparam int READ_EITHER = 'h15;
   localparam int POLL = 'h16;
   localparam int WRITE_AIMED = 'h17;
 
   // register map
+  localparam int unsigned ID_ADDRESS = 'h000;
   localparam int unsigned CTRL_ADDRESS = 'h004;
   localparam int unsigned STATUS_ADDRESS = 'h008;
   localparam int unsigned EQ_COEF_ADDRESS = 'h200;
   localparam int SHADOW_BIT = 2;
+
+  // SHADOW writes aimed at the switch point
+  localparam int AIM_FIRST_NEW = 1;
+  localparam int AIM_LAST_OLD = 2;
+
+  // what a core reset meets
+  localparam int RESET_READS_ID = 0;
+  localparam int RESET_WRITES = 1;
+  localparam int RESET_WAITS = 2;
 
   // timing of the block and its neighbors
   localparam real CLOCK_B_NS = 1.0173;
@@ -40,11 +53,14 @@ module hic_tb;
   localparam int LATENCY_LIMIT = 5;
   localparam int SLOT_CYCLES = 5;
   localparam int LEAD_LIMIT = 512;
+  localparam int OUTPUT_BUFFER_DEPTH = 2;
   localparam int QUIET_CYCLES = 3;
   localparam int SWITCH_QUIET_FROM = 7;
   localparam int SWITCH_QUIET_UNTIL = 16;
   localparam int EQUALIZER_CYCLES = 15;
   localparam real EDGE_MARGIN_NS = 0.02;
+  localparam real REQUEST_AFTER_ADDRESS_NS = HCLK_NS;
+  localparam real SHADOW_EDGE_NS = 0.01;
 
   // bench limits
   localparam int SETTLE_CYCLES = 20;
@@ -57,6 +73,9 @@ module hic_tb;
   localparam int AIM_EDGES = 16;
   localparam int POLL_READ_LIMIT = 40;
   localparam int POLL_GROUPS = 4;
+  localparam real AIM_MARGIN_NS = 0.1;
+  localparam int AIM_CYCLES = 600;
+  localparam real RESET_AFTER_REQUEST_NS = 1.0;
 
   // ports
   logic clk_a = 1'b0;
@@ -182,20 +201,37 @@ module hic_tb;
   int next_obs_cycle = 0;
   logic offer_in_reset = 1'b0;
   logic output_hold = 1'b0;
+  logic command_hold = 1'b0;
 
   // shadow mode
-  // each output may take expect.hex (bit 0 of its choice) or shadow.hex (bit 1). SHADOW counts as written for
-  // RX handshakes on core edges after the write's last HCLK edge, and outputs in flight meanwhile may take either.
+  // each output takes expect.hex (bit 0 of its choice) or shadow.hex (bit 1). a SHADOW write applies from the first
+  // RX handshake in a core cycle that starts after its request edge, and a cycle that starts within
+  // SHADOW_EDGE_NS of that edge may take either, since the synchronizer may then take the request at either edge.
   logic shadow_loaded = 1'b0;
   logic shadow_value = 1'b0;
-  logic shadow_changing = 1'b0;
+  logic shadow_pending = 1'b0;
   logic shadow_target = 1'b0;
-  real shadow_end_time = -1.0;
+  real shadow_request_time = -1.0;
   logic [1:0] output_choice[];
-  int shadow_free = 0;
-  int shadow_free_cleaned = 0;
-  int shadow_free_raw = 0;
-  int shadow_writes_in_traffic = 0;
+  int output_kept_from[];
+  logic output_open[];
+  int output_rx_cycle[];
+  int shadow_writes_in_traffic[2] = '{0, 0};
+  int shadow_last_old[2] = '{0, 0};
+  int shadow_first_new[2] = '{0, 0};
+  int shadow_kept = 0;
+  int shadow_at_edge = 0;
+  int shadow_full_writes = 0;
+
+  // a write that hresetn ended may or may not take effect, and the next read of CTRL tells which. from its
+  // request edge until that read each output may take either value, switching once at most.
+  logic shadow_open = 1'b0;
+  logic shadow_open_target = 1'b0;
+  real shadow_open_time = -1.0;
+  logic shadow_open_switched = 1'b0;
+  int shadow_open_writes = 0;
+  int shadow_open_effective = 0;
+  int shadow_open_outputs = 0;
 
   // coefficient writes aimed at a cycle of a slot
   // writes.hex gives, for each aimed write, the outputs of its window for every sample k from which the write may
@@ -284,6 +320,9 @@ module hic_tb;
   logic ahb_abort = 1'b0;
   real ahb_start_time = -1.0;
   real ahb_end_time = -1.0;
+  logic ahb_address_done = 1'b0;
+  real ahb_address_time = -1.0;
+  logic ahb_after_reset = 1'b1;
 
   function automatic void fail(input string message);
     $display("BENCH FAIL cycle %0d, %0.3f ns, command %0d: %s", cycle, $realtime, command_index, message);
@@ -499,10 +538,39 @@ module hic_tb;
     logic rx_handshake;
     logic output_handshake;
     logic handover;
+    real cycle_start;
+    real cycle_end;
+    logic at_edge;
+    int boundary;
     c = sampled_cycle;
-    if (shadow_changing && shadow_end_time >= 0.0 && $realtime - 0.05 > shadow_end_time + 0.001) begin
-      shadow_value = shadow_target;
-      shadow_changing = 1'b0;
+    cycle_start = sampled_time - 0.1;
+    cycle_end = $realtime - 0.05;
+
+    // SHADOW write taking effect
+    // outputs still in the buffer when the first new cycle begins, and taken from its s + 3 on, have waited there
+    // while the register changed
+    at_edge = 1'b0;
+    boundary = 0;
+    if (shadow_pending && shadow_request_time >= 0.0) begin
+      if (cycle_start > shadow_request_time + SHADOW_EDGE_NS) begin
+        shadow_value = shadow_target;
+        shadow_pending = 1'b0;
+        boundary = 2;
+        for (int i = expect_index; i < outputs_due && i < output_kept_from.size(); i++) begin
+          output_kept_from[i] = c + 3;
+        end
+        if (command_hold) begin
+          if (outputs_due - expect_index < OUTPUT_BUFFER_DEPTH) begin
+            fail($sformatf("SHADOW write with rxo_tready held: %0d outputs waiting as it applies, so the buffer is not full",
+                           outputs_due - expect_index));
+          end
+          shadow_full_writes++;
+        end
+      end else if (cycle_start >= shadow_request_time - SHADOW_EDGE_NS) begin
+        at_edge = 1'b1;
+      end else if (cycle_end > shadow_request_time + SHADOW_EDGE_NS) begin
+        boundary = 1;
+      end
     end
     obs_handshake = sampled_obs_tvalid && sampled_obs_tready;
     rx_handshake = sampled_rxi_tvalid && sampled_rxi_tready;
@@ -634,7 +702,7 @@ module hic_tb;
       end else if (expect_index >= expect_words.size()) begin
         fail($sformatf("output %0d is beyond the %0d expected words", expect_index, expect_words.size()));
       end else begin
-        check_output(expect_index, sampled_rxo_tdata);
+        check_output(expect_index, sampled_rxo_tdata, c);
       end
       expect_index++;
       outputs_checked++;
@@ -666,9 +734,20 @@ module hic_tb;
       pending_cycles.push_back(c);
       pending_clean.push_back(expect_index == outputs_due);
       if (outputs_due < output_choice.size()) begin
-        output_choice[outputs_due] = shadow_changing ? 2'b11 : shadow_value ? 2'b10 : 2'b01;
-        if (shadow_changing) begin
-          shadow_free++;
+        output_rx_cycle[outputs_due] = c;
+        if (at_edge) begin
+          output_choice[outputs_due] = 2'b11;
+          shadow_at_edge++;
+        end else if (shadow_open && shadow_open_time >= 0.0 && cycle_start > shadow_open_time - SHADOW_EDGE_NS) begin
+          output_choice[outputs_due] = 2'b11;
+          output_open[outputs_due] = 1'b1;
+        end else begin
+          output_choice[outputs_due] = shadow_value ? 2'b10 : 2'b01;
+        end
+        if (boundary == 1) begin
+          shadow_last_old[sampled_select]++;
+        end else if (boundary == 2) begin
+          shadow_first_new[sampled_select]++;
         end
       end
       outputs_due++;
@@ -689,7 +768,7 @@ module hic_tb;
     end
   endfunction
 
-  function automatic void check_output(input int index, input logic [31:0] data);
+  function automatic void check_output(input int index, input logic [31:0] data, input int c);
     logic [1:0] choice;
     logic cleaned;
     logic raw;
@@ -706,23 +785,31 @@ module hic_tb;
     raw = choice[1] && data == shadow_words[index];
     case (choice)
       2'b01: if (!cleaned) begin
-        fail($sformatf("rxo sample %0d: got %08h, expected %08h", index, data, expect_words[index]));
+        fail($sformatf("rxo sample %0d (RX handshake in cycle %0d): got %08h, expected %08h",
+                       index, output_rx_cycle[index], data, expect_words[index]));
       end
       2'b10: if (!raw) begin
-        fail($sformatf("rxo sample %0d with SHADOW at 1: got %08h, expected %08h", index, data, shadow_words[index]));
+        fail($sformatf("rxo sample %0d (RX handshake in cycle %0d) with SHADOW at 1: got %08h, expected %08h",
+                       index, output_rx_cycle[index], data, shadow_words[index]));
       end
       default: begin
         if (!cleaned && !raw) begin
-          fail($sformatf("rxo sample %0d in flight at a SHADOW write: got %08h, expected %08h or %08h",
-                         index, data, expect_words[index], shadow_words[index]));
-        end
-        if (cleaned) begin
-          shadow_free_cleaned++;
-        end else if (raw) begin
-          shadow_free_raw++;
+          fail($sformatf("rxo sample %0d (RX handshake in cycle %0d) at a SHADOW write: got %08h, expected %08h or %08h",
+                         index, output_rx_cycle[index], data, expect_words[index], shadow_words[index]));
+        end else if (output_open[index]) begin
+          shadow_open_outputs++;
+          if (cleaned != raw && raw == shadow_open_target) begin
+            shadow_open_switched = 1'b1;
+          end else if (cleaned != raw && shadow_open_switched) begin
+            fail($sformatf("rxo sample %0d took the old SHADOW value after an earlier one took the value of the write that hresetn ended",
+                           index));
+          end
         end
       end
     endcase
+    if (choice != 2'b11 && output_kept_from[index] > 0 && c >= output_kept_from[index]) begin
+      shadow_kept++;
+    end
   endfunction
 
   function automatic int unsigned aimed_word(input int e, input int k, input int index);
@@ -790,22 +877,70 @@ module hic_tb;
     end
   endfunction
 
-  // outputs not yet taken when the write starts may take either value
-  function automatic void shadow_write_start(input logic value);
-    if (shadow_changing) begin
+  // the first access after a reset may raise its request one HCLK cycle late, so no case changes SHADOW there
+  function automatic void shadow_write_start(input logic value, input logic in_traffic);
+    if (shadow_open) begin
+      stop("CTRL written before the read that shows whether a write ended by hresetn took effect");
+    end
+    if (ahb_after_reset && value != shadow_value) begin
+      stop("SHADOW written in the first access after a reset");
+    end
+    if (shadow_pending) begin
       shadow_value = shadow_target;
-      shadow_changing = 1'b0;
+      shadow_pending = 1'b0;
     end
     if (value == shadow_value) begin
       return;
     end
     shadow_target = value;
-    shadow_changing = 1'b1;
-    shadow_end_time = -1.0;
-    shadow_free = 0;
-    for (int i = expect_index; i < outputs_due && i < output_choice.size(); i++) begin
-      output_choice[i] = 2'b11;
-      shadow_free++;
+    shadow_pending = 1'b1;
+    shadow_request_time = -1.0;
+    if (in_traffic) begin
+      shadow_writes_in_traffic[cycle_select]++;
+    end
+  endfunction
+
+  function automatic void shadow_open_start(input logic value);
+    if (shadow_pending || shadow_open || value == shadow_value) begin
+      stop("a CTRL write that hresetn ends must change SHADOW, with no other write of it unresolved");
+    end
+    shadow_open = 1'b1;
+    shadow_open_target = value;
+    shadow_open_time = -1.0;
+    shadow_open_switched = 1'b0;
+    shadow_open_writes++;
+  endfunction
+
+  // the read after a write that hresetn ended; a write whose address phase it cut short never reached the block
+  function automatic void shadow_open_resolve(input logic value);
+    shadow_open = 1'b0;
+    if (shadow_open_time < 0.0) begin
+      if (value != shadow_value) begin
+        fail("SHADOW changed by a write whose address phase hresetn cut short");
+      end
+    end else if (value == shadow_open_target) begin
+      shadow_value = value;
+      shadow_open_effective++;
+    end else begin
+      if (shadow_open_switched) begin
+        fail("SHADOW reads back its old value, but an output took the value of the write that hresetn ended");
+      end
+      for (int i = expect_index; i < outputs_due && i < output_open.size(); i++) begin
+        if (output_open[i]) begin
+          output_choice[i] = shadow_value ? 2'b10 : 2'b01;
+          output_open[i] = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  // the address phase of a CTRL write has ended, and its request follows one HCLK cycle later
+  function automatic void shadow_address_phase();
+    if (shadow_pending && shadow_request_time < 0.0) begin
+      shadow_request_time = $realtime + REQUEST_AFTER_ADDRESS_NS;
+    end
+    if (shadow_open && shadow_open_time < 0.0) begin
+      shadow_open_time = $realtime + REQUEST_AFTER_ADDRESS_NS;
     end
   endfunction
 
@@ -864,7 +999,7 @@ module hic_tb;
     // scan_en deselects every scan input in the functional modes, so scan_in carries noise
     scan_in = !scan_en && !scan_mode ? 16'(next_scan_random()) : '0;
 
-    if (output_hold) begin
+    if (output_hold || command_hold) begin
       rxo_tready = 1'b0;
     end else if (backpressure > 0) begin
       rxo_tready = int'(next_random() % 100) >= backpressure;
@@ -897,6 +1032,45 @@ module hic_tb;
     while (cycle < last_stream_cycle + SETTLE_CYCLES) begin
       next_cycle();
     end
+  endtask
+
+  // waits until a transfer started now would raise the bridge's request inside the cycle of a coming RX handshake
+  // (AIM_LAST_OLD), or just before that cycle starts (AIM_FIRST_NEW). a sample is offered every spacing and taken
+  // at the next high rxi_tready, which comes every 5 cycles while the block waits.
+  task automatic aim_shadow_write(input int target);
+    real request;
+    real handshake_time;
+    int step;
+    int offer;
+    int handshake;
+    if (!job_active || random_spacing || backpressure != 0 || command_hold) begin
+      stop("an aimed SHADOW write needs a stream in progress at fixed spacing and without backpressure");
+    end
+    align_cycle();
+    for (int waited = 0; waited < AIM_CYCLES; waited++) begin
+      request = hclk_edge_time + 2.0 * HCLK_NS + REQUEST_AFTER_ADDRESS_NS;
+      if (hclk_edge_time + HCLK_NS <= $realtime) begin
+        request += HCLK_NS;
+      end
+      step = spacing();
+      for (int j = 0; j < 4; j++) begin
+        offer = next_rx_cycle + j * step;
+        handshake = last_rxi_ready_cycle + SLOT_CYCLES * ((offer - last_rxi_ready_cycle + SLOT_CYCLES - 1) / SLOT_CYCLES);
+        handshake_time = edge_time + real'(handshake - cycle) * edge_period;
+        if (offer > cycle + 1 && job_rx_offered + j < job_rx_count && edge_period > 0.0) begin
+          if (target == AIM_FIRST_NEW && handshake_time - request > AIM_MARGIN_NS
+              && handshake_time - request < edge_period - AIM_MARGIN_NS) begin
+            return;
+          end
+          if (target == AIM_LAST_OLD && request - handshake_time > AIM_MARGIN_NS
+              && request - handshake_time < edge_period - AIM_MARGIN_NS) begin
+            return;
+          end
+        end
+      end
+      next_cycle();
+    end
+    stop($sformatf("aimed SHADOW write: no start found in %0d cycles", AIM_CYCLES));
   endtask
 
   task automatic drain();
@@ -982,6 +1156,7 @@ module hic_tb;
     int wait_cycles;
     error = 1'b0;
     read_data = 0;
+    ahb_address_done = 1'b0;
     now = $realtime;
     if (now - ahb_start_time > 0.001 || now - ahb_start_time < -0.001) begin
       @(posedge hclk);
@@ -1003,6 +1178,13 @@ module hic_tb;
       end
       ready_seen = hready;
       @(posedge hclk);
+      if (ready_seen) begin
+        ahb_address_done = 1'b1;
+        ahb_address_time = $realtime;
+        if (write && address == CTRL_ADDRESS) begin
+          shadow_address_phase();
+        end
+      end
       #0.2;
       if (ahb_abort) begin
         return;
@@ -1051,6 +1233,7 @@ module hic_tb;
     end
     @(posedge hclk);
     ahb_end_time = $realtime;
+    ahb_after_reset = 1'b0;
     #0.2;
     ahb_idle();
     ahb_start_time = $realtime;
@@ -1071,7 +1254,8 @@ module hic_tb;
     hwdata = next_random();
   endfunction
 
-  task automatic core_reset(input int next_expect, input logic both, input logic stream_through);
+  task automatic core_reset(input int next_expect, input logic both, input logic stream_through, input int meets,
+                            input int unsigned address, input int unsigned data);
     real rise_time;
     real now;
     if (next_expect != outputs_due) begin
@@ -1096,7 +1280,8 @@ module hic_tb;
     obs_since_reset = 0;
     interval_open = 1'b0;
     shadow_value = 1'b0;
-    shadow_changing = 1'b0;
+    shadow_pending = 1'b0;
+    shadow_open = 1'b0;
     fork
       begin
         #(CORE_RESET_NS);
@@ -1104,6 +1289,7 @@ module hic_tb;
         if (both) begin
           hresetn = 1'b1;
         end
+        ahb_after_reset = 1'b1;
         offer_in_reset = 1'b0;
         output_hold = 1'b0;
         quiet_until_cycle = cycle + QUIET_CYCLES;
@@ -1113,10 +1299,15 @@ module hic_tb;
       begin
         logic error;
         int unsigned value;
-        if (!both) begin
-          ahb_access(1'b0, 0, 0, 3'd2, error, value);
+        if (!both && meets == RESET_READS_ID) begin
+          ahb_access(1'b0, ID_ADDRESS, 0, 3'd2, error, value);
           if (!error) begin
             fail("ahb: read of ID during a core reset ended with OKAY");
+          end
+        end else if (!both && meets == RESET_WRITES) begin
+          ahb_access(1'b1, address, data, 3'd2, error, value);
+          if (!error) begin
+            fail($sformatf("ahb: write %08h to %03h during a core reset ended with OKAY", data, address));
           end
         end
       end
@@ -1131,6 +1322,31 @@ module hic_tb;
     end
     progress_cycle = cycle;
     next_cycle();
+  endtask
+
+  // a write that is waiting in the bridge when rst_n falls, in its first data-phase cycle or after its request
+  task automatic reset_write(input int next_expect, input int unsigned address, input int unsigned data,
+                             input int when);
+    if (when == 0) begin
+      core_reset(next_expect, 1'b0, 1'b0, RESET_WRITES, address, data);
+      return;
+    end
+    ahb_address_done = 1'b0;
+    fork
+      begin
+        logic error;
+        int unsigned value;
+        ahb_access(1'b1, address, data, 3'd2, error, value);
+        if (!error) begin
+          fail($sformatf("ahb: write %08h to %03h waiting in the bridge as rst_n fell ended with OKAY", data, address));
+        end
+      end
+      begin
+        wait (ahb_address_done);
+        #(ahb_address_time + (when == 1 ? HCLK_NS / 2.0 : REQUEST_AFTER_ADDRESS_NS + RESET_AFTER_REQUEST_NS) - $realtime);
+        core_reset(next_expect, 1'b0, 1'b0, RESET_WAITS, 0, 0);
+      end
+    join
   endtask
 
   // STATUS read back to back while a stream runs, the first read aimed offset cycles after the handshake of the
@@ -1378,6 +1594,7 @@ module hic_tb;
       begin
         #(offset > 0 ? offset * HCLK_NS - 0.1 : 0.1);
         hresetn = 1'b0;
+        ahb_after_reset = 1'b1;
         ahb_abort = 1'b1;
         ahb_idle();
         #(AHB_RESET_NS);
@@ -1399,7 +1616,7 @@ module hic_tb;
     if (opcode == SWITCH || opcode == SWITCH_RESET_AHB) begin
       return 1'b1;
     end
-    return (opcode == RESET_CORE || opcode == RESET_BOTH) && command_words[index][0];
+    return (opcode == RESET_CORE || opcode == RESET_BOTH || opcode == RESET_WRITE) && command_words[index][0];
   endfunction
 
   function automatic int unsigned argument_word(input int index);
@@ -1412,9 +1629,9 @@ module hic_tb;
   function automatic int argument_count(input int opcode);
     case (opcode)
       WRITE, READ, WRITE_ERROR, STREAM, RESET_CORE, RESET_BOTH, SIZE_ERROR: return 2;
-      READ_ERROR, SWITCH, WAIT, BACKPRESSURE: return 1;
-      RESET_AHB: return 3;
-      SWITCH_RESET_AHB, WRITE_AIMED: return 4;
+      READ_ERROR, SWITCH, WAIT, BACKPRESSURE, OUTPUT_HOLD: return 1;
+      RESET_AHB, READ_EITHER: return 3;
+      SWITCH_RESET_AHB, WRITE_AIMED, RESET_WRITE: return 4;
       POLL: return 5;
       default: return 0;
     endcase
@@ -1456,6 +1673,9 @@ module hic_tb;
     load_words("expect.hex", expect_words);
     load_words("commands.hex", command_words);
     output_choice = new[expect_words.size()];
+    output_kept_from = new[expect_words.size()];
+    output_open = new[expect_words.size()];
+    output_rx_cycle = new[expect_words.size()];
     load_aimed();
     foreach (poll_count[g]) begin
       poll_busy_last[g] = -1000000;
@@ -1502,18 +1722,14 @@ module hic_tb;
           logic in_traffic;
           if (!job_active) settle();
           in_traffic = job_active;
+          if (argument[1:0] != 0) begin
+            aim_shadow_write(int'(argument[1:0]));
+          end
           if (word1 == CTRL_ADDRESS) begin
-            shadow_write_start(word2[SHADOW_BIT]);
+            shadow_write_start(word2[SHADOW_BIT], in_traffic);
           end
           ahb_access(1'b1, word1, word2, 3'd2, error, value);
           if (error) fail($sformatf("write %08h to %03h ended with ERROR", word2, word1));
-          if (word1 == CTRL_ADDRESS && shadow_changing) begin
-            shadow_end_time = ahb_end_time;
-            if (in_traffic) begin
-              shadow_writes_in_traffic++;
-              if (shadow_free == 0) fail("SHADOW written in traffic with no sample in flight");
-            end
-          end
         end
         READ: begin
           if (!job_active) settle();
@@ -1557,11 +1773,33 @@ module hic_tb;
           while (cycle < last_rx_cycle + 1 + int'(word1)) begin
             next_cycle();
           end
-          core_reset(int'(word2), opcode == RESET_BOTH, argument[1]);
+          core_reset(int'(word2), opcode == RESET_BOTH, argument[1], RESET_READS_ID, 0, 0);
+        end
+        RESET_WRITE: begin
+          wait_job();
+          align_cycle();
+          while (cycle < last_rx_cycle + 1 + int'(word1)) begin
+            next_cycle();
+          end
+          reset_write(int'(word2), word3, word4, int'(argument[3:2]));
         end
         RESET_AHB: begin
           if (!job_active) settle();
+          if (word2 == CTRL_ADDRESS) begin
+            shadow_open_start(word3[SHADOW_BIT]);
+          end
           ahb_reset(int'(word1), word2, word3);
+        end
+        READ_EITHER: begin
+          if (!job_active) settle();
+          ahb_access(1'b0, word1, 0, 3'd2, error, value);
+          if (error) begin
+            fail($sformatf("read of %03h ended with ERROR", word1));
+          end else if (value != word2 && value != word3) begin
+            fail($sformatf("read of %03h: got %08h, expected %08h or %08h", word1, value, word2, word3));
+          end else if (word1 == CTRL_ADDRESS && shadow_open) begin
+            shadow_open_resolve(value[SHADOW_BIT]);
+          end
         end
         SWITCH: begin
           settle();
@@ -1622,6 +1860,9 @@ module hic_tb;
           backpressure = int'(word1);
           $display("hic_tb: backpressure %0d%% from cycle %0d", backpressure, cycle);
         end
+        OUTPUT_HOLD: begin
+          command_hold = word1[0];
+        end
         POLL: begin
           wait_job();
           if (!window_done) window_open = 1'b1;
@@ -1647,9 +1888,27 @@ module hic_tb;
           end
           $display("hic_tb: %0d outputs checked, %0d RX and %0d observation samples, %0d AHB accesses",
                    outputs_checked, rx_position, obs_position, ahb_accesses);
-          if (shadow_loaded) begin
-            $display("hic_tb: %0d SHADOW writes in traffic, %0d outputs in flight at them taken cleaned and %0d as received",
-                     shadow_writes_in_traffic, shadow_free_cleaned, shadow_free_raw);
+          // a run that writes SHADOW in traffic must reach both sides of the switch point and a buffered sample
+          for (int select = 0; select < 2; select++) begin
+            if (shadow_writes_in_traffic[select] > 0) begin
+              $display("hic_tb: mode %s, %0d SHADOW writes in traffic; %0d RX handshakes in the last core cycle before a request edge and %0d in the first after it",
+                       select ? "b" : "a", shadow_writes_in_traffic[select], shadow_last_old[select], shadow_first_new[select]);
+              if (shadow_last_old[select] == 0 || shadow_first_new[select] == 0) begin
+                fail($sformatf("mode %s: no RX handshake in the last core cycle before a SHADOW write applies, or none in the first",
+                               select ? "b" : "a"));
+              end
+            end
+          end
+          if (shadow_writes_in_traffic[0] + shadow_writes_in_traffic[1] > 0) begin
+            $display("hic_tb: %0d outputs waited in the buffer while SHADOW changed, %0d writes applied with the buffer full, %0d handshakes within %0.0f ps of a request edge",
+                     shadow_kept, shadow_full_writes, shadow_at_edge, 1000.0 * SHADOW_EDGE_NS);
+            if (shadow_kept == 0) begin
+              fail("no output waited in the buffer while a SHADOW write took effect");
+            end
+          end
+          if (shadow_open_writes > 0) begin
+            $display("hic_tb: %0d SHADOW writes ended by hresetn, %0d took effect; %0d outputs taken while either value could hold",
+                     shadow_open_writes, shadow_open_effective, shadow_open_outputs);
           end
           if (aimed_next != aimed_first_sample.size()) begin
             fail($sformatf("%0d aimed writes made of the %0d in writes.hex", aimed_next, aimed_first_sample.size()));

@@ -219,7 +219,7 @@ the bench run or flow run that covers it. Bench runs are named as in the verific
        interface keeps the value that it entered the buffer with. A select
        applied at the buffer's output passed that run.
      - moderate
-     - The release 1.2 shadow run holds every sample pushed before the write
+     - The shadow run holds every sample pushed before the write
        takes effect to the old value, and writes ``SHADOW`` twice with
        ``rxo_tready`` held low, so that the buffer is full while it changes.
        It fails if no output waited in the buffer during a write.
@@ -257,9 +257,10 @@ the bench run or flow run that covers it. Bench runs are named as in the verific
      - minor
      - A test copies the ECO script, renames one new net to the name of a new
        cell and requires the run to stop at the check before any placement or
-       routing; the unchanged copy must pass the check. Release 1.2's ECO has
-       the same check and test.
-     - ``make shadow-name-guard-test``, ``make r12-name-guard-test``
+       routing; the unchanged copy must pass the check. The current layout is
+       a full run and has no such ECO.
+     - ``make shadow-name-guard-test`` and ``make r12-name-guard-test`` at
+       commit 5ea1fe5
    * - 33
      - Release 1.1's route took the non-default rule off the 113 kept clock
        nets, which let a new signal wire run beside a clock wire at single
@@ -267,11 +268,11 @@ the bench run or flow run that covers it. Bench runs are named as in the verific
      - moderate
      - A check lists every signal wire closer to a clock wire with the rule
        than the rule's spacing, outside the clock's pin access. Release 1.0
-       has no finding; release 1.1 has 9, on 5 of the nets that its ECO
-       routed. Release 1.2's ECO routes every listed net again with the rule;
-       that pass has not yet run on a routed database.
-     - ``make clock-spacing-test`` (CI), ``make clock-spacing``,
-       ``make shadow-clock-spacing``, ``runs/release_1_2_eco.rst``
+       has no finding and release 1.1 has 9, on 5 of the nets that its ECO
+       routed. ``make signoff`` runs the check on the routed database of the
+       current sources, whose full route keeps the rule on every clock net.
+     - ``make clock-spacing-test`` (CI), ``make clock-spacing`` (an own check
+       of ``make signoff``)
    * - 34
      - A canceller coefficient written over AHB during traffic, taking effect
        between two reads of the same word in one slot (the I word at the end

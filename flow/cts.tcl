@@ -503,7 +503,7 @@ for {set pass 1} {$pass <= $balance_passes + 1} {incr pass} {
 # of the driver, where the clock is inverted, they took 4 ps off the high phase of its registers (trial).
 set gate_driver_inverter [[ord::get_db] findMaster $clock_gate_inverter]
 set move_radius 40.0
-set tap_master [[ord::get_db] findMaster [lindex $clock_buffers 1]]
+set tap_master [[ord::get_db] findMaster [dict get $inverter_for [lindex $clock_buffers 1]]]
 set tap_index 0
 set tap_wire_delay 0.3
 
@@ -567,8 +567,11 @@ foreach entry $late_gates {
   }
   if {$best eq ""} {
     # out of reach: the inverted net that brings the clock to the gate's driver first, counting the wire
-    # at tap_wire_delay, through a tap buffer at its nearest pin, so that the long wire loads the tap and
-    # not the top of the register tree. the delay rounds below then bring the gate to the target.
+    # at tap_wire_delay, through a tap inverter at its nearest pin, so that the long wire loads the tap
+    # and not the top of the register tree. the delay rounds below then bring the gate to the target.
+    # the tap inverts and the driver stays a buffer, so that the long wire carries the clock in phase:
+    # a tap buffer on the inverted net delayed the rising edge on top of the inverted levels above it,
+    # and the gate's registers lost 7.7 ps of high phase at SS (tree-stage estimate).
     set best_cost ""
     foreach net $inverted_nets {
       set distance [expr {double([net_distance $net $pin_x $pin_y]) / $dbu}]
@@ -592,10 +595,9 @@ foreach entry $late_gates {
     [$tap findITerm Y] connect $tap_net
     $tap setLocation $tap_x $tap_y
     $tap setPlacementStatus PLACED
-    $gate_driver swapMaster $gate_driver_inverter
     $pin connect $tap_net
     lappend moved_up [list $pin $output]
-    utl::info FLW 78 [format "%s: %s, %.1f ps late, now an inverter behind %s on %s, %.1f um away" \
+    utl::info FLW 78 [format "%s: %s, %.1f ps late, now behind the inverting tap %s on %s, %.1f um away" \
       [[$output getInst] getName] [$gate_driver getName] $error [$tap getName] [$best getName] $best_distance]
     continue
   }

@@ -505,6 +505,7 @@ set gate_driver_inverter [[ord::get_db] findMaster $clock_gate_inverter]
 set move_radius 40.0
 set tap_master [[ord::get_db] findMaster [dict get $inverter_for [lindex $clock_buffers 1]]]
 set tap_index 0
+set isolation_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
 set tap_wire_delay 0.3
 
 # latest arrival of the core clock's rising edge at a pin that carries it inverted, at SS, in ps
@@ -540,7 +541,7 @@ proc net_nearest_location {net x y} {
 set inverted_nets {}
 foreach net [$block getNets] {
   set driver [driver_of $net]
-  if {$driver eq "" || ![string match clkbuf* [$driver getName]]} continue
+  if {$driver eq "" || ![regexp {^(clkbuf|clock_root_buffer)} [$driver getName]]} continue
   if {[tree_source $net] ne $core_source} continue
   if {[drives_gates $driver]} continue
   set inversions [net_inversions $net]
@@ -567,11 +568,13 @@ foreach entry $late_gates {
   }
   if {$best eq ""} {
     # out of reach: the inverted net that brings the clock to the gate's driver first, counting the wire
-    # at tap_wire_delay, through a tap inverter at its nearest pin, so that the long wire loads the tap
-    # and not the top of the register tree. the delay rounds below then bring the gate to the target.
-    # the tap inverts and the driver stays a buffer, so that the long wire carries the clock in phase:
-    # a tap buffer on the inverted net delayed the rising edge on top of the inverted levels above it,
-    # and the gate's registers lost 7.7 ps of high phase at SS (tree-stage estimate).
+    # at tap_wire_delay, through a tap at its nearest pin, so that the long wire loads the tap and not
+    # the top of the register tree. the delay rounds below then bring the gate to the target.
+    # the tap is a small buffer and an inverter, and the gate's driver stays a buffer, so that the long
+    # wire carries the clock in phase. a tap buffer alone delayed the rising edge on top of the
+    # inverted levels above it, and the gate's registers lost 7.7 ps of high phase at SS; a tap
+    # inverter alone loaded the inverted net with its large input and took about 1.5 ps of high phase
+    # from the whole tree (tree-stage estimates).
     set best_cost ""
     foreach net $inverted_nets {
       set distance [expr {double([net_distance $net $pin_x $pin_y]) / $dbu}]
@@ -588,10 +591,17 @@ foreach entry $late_gates {
       utl::error FLW 79 "no inverted register tree net for [[$output getInst] getName]"
     }
     lassign [net_nearest_location $best $pin_x $pin_y] tap_x tap_y
-    set tap [odb::dbInst_create $block $tap_master "clock_tap_[incr tap_index]"]
+    set isolation [odb::dbInst_create $block $isolation_master "clock_tap_buffer_[incr tap_index]"]
+    set isolation_net [odb::dbNet_create $block "clock_tap_buffer_net_$tap_index"]
+    $isolation_net setSigType CLOCK
+    [$isolation findITerm A] connect $best
+    [$isolation findITerm Y] connect $isolation_net
+    $isolation setLocation $tap_x $tap_y
+    $isolation setPlacementStatus PLACED
+    set tap [odb::dbInst_create $block $tap_master "clock_tap_$tap_index"]
     set tap_net [odb::dbNet_create $block "clock_tap_net_$tap_index"]
     $tap_net setSigType CLOCK
-    [$tap findITerm A] connect $best
+    [$tap findITerm A] connect $isolation_net
     [$tap findITerm Y] connect $tap_net
     $tap setLocation $tap_x $tap_y
     $tap setPlacementStatus PLACED

@@ -556,6 +556,10 @@ against the registers' middle arrival by delay buffers and by moving gates up
 their tree. A gate that stays more than 21 ps late, and cannot move up across
 that tree's inverters, takes the nearest register tree net within 40 um that
 carries the clock inverted, behind an ``INVx2`` as its driver, and delay
-buffers between that driver and the gate bring it to the target. The
-equalizer's delay line gate, with 290 registers spread over 73 x 46 um, is one
-of them.
+buffers between that driver and the gate bring it to the target. A late gate
+with no such net within 40 um is fed from the inverted net that brings the
+clock to it first, counting 0.3 ps for each micron of wire, through a tap of a
+``BUFx4`` and an ``INVx8`` placed at that net's nearest pin. Its driver stays a
+buffer, so that the long wire carries the clock in phase and the tap adds
+little load to the top of the register tree. The equalizer's delay line gate,
+with 290 registers spread over 73 x 46 um, is one of these.

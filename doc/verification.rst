@@ -479,16 +479,16 @@ Coverage and mutants
 --------------------
 
 The sign-off's coverage and mutant checks use the twelve runs of ``hic_tb`` on
-the RTL, together with the two benches inside the block. On the RTL with the
-``hresetn`` bus flag in the AHB slave, ``signoff run signoff/hic.toml --only
-lock,design,bench,coverage,mutants -j 4`` passed every run, reached all 1,513
-lines and 698 branches, and caught 29 of the 30 mutants drawn over all modules
-and all 20 drawn in control logic. ``hic_tb`` alone catches 28 of the 30
-(93.3% in the sign-off report of run 14) and all 20, which is what binds at a
-release. The interpolator phases and rounding limits in ``fullscale``, the threshold and saturation rounds in
-``calibration``, the AHB write ended by ``hresetn`` during a switch, the first
-ready after a core reset and the AHB levels during ``hresetn`` were added for
-these checks.
+the RTL, together with the two benches inside the block. In the CI run of commit
+0f8ff8e (``make ci`` in a clean clone, 3 threads), ``signoff run
+signoff/hic.toml --only lock,design,bench,coverage,mutants`` passed every run,
+reached all 1,545 lines and 710 branches, and caught 29 of the 30 mutants drawn
+over all modules and all 20 drawn in control logic. ``hic_tb`` alone catches 28
+of the 30 (93.3%) and all 20, which is what binds at a release. The interpolator
+phases and rounding limits in ``fullscale``, the threshold and saturation rounds
+in ``calibration``, the AHB write ended by ``hresetn`` during a switch, the
+first ready after a core reset and the AHB levels during ``hresetn`` were added
+for these checks.
 
 The two mutants that only the benches inside the block catch are the CLK_A
 enable rising without seeing the CLK_B enable low (caught by ``clock_switch`` in
@@ -694,3 +694,19 @@ among the twelve runs, since ``shadow`` begins with the same sequence.
 The clock-spacing check (``scripts/clock_spacing.py``) lists the four planted
 wires of a small database built from the kit's LEFs and none of its allowed
 ones (``make clock-spacing-test``, in CI).
+
+Planted faults
+--------------
+
+``signoff/hic.toml`` plants 16 faults, each of which must fail a check that
+passes on the unchanged design: the late coefficient step, the ten shadow
+faults above, and one for each of the mends of design review cases 34 to 36.
+``canceller_live_coefficient`` and ``equalizer_live_tap`` read the tap live in
+all four product cycles and fail ``training`` on an aimed coefficient write.
+``training_done_late`` and ``calibration_busy_early`` restore the cycle in
+which STATUS shows neither BUSY nor DONE and fail ``training`` and
+``calibration`` on an aimed STATUS read. ``clock_mux_enable_race`` restores the
+enables that each wait only for the other enable, and ``make
+sim-clock-switch`` then reports both enables high in the ``switch_back`` run of
+mode A. ``signoff run signoff/hic.toml --only faults -j 3`` at commit 1dda775
+caught all 16.

@@ -116,14 +116,12 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash $(BUILD_DIR)/route.odb
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 
 # the writers put dates into the spef and the gds; they are set to zero so that a rebuild gives the same bytes
-# the final stage ends with a cell swap at the extracted database, which routes nothing again
 $(BUILD_DIR)/final.hash: $(BUILD_DIR)/eco.hash FORCE
-	$(call stamp,final,$< flow/final.tcl flow/duty.tcl scripts/fixed_dates.py $(FLOW_COMMON))
+	$(call stamp,final,$< flow/final.tcl scripts/fixed_dates.py $(FLOW_COMMON))
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.hash $(BUILD_DIR)/eco.odb
 	$(call run,final,$(OPENROAD) flow/final.tcl)
 	@python3 scripts/fixed_dates.py spef $(BUILD_DIR)/final.spef
-	$(call run,duty,$(OPENROAD) flow/duty.tcl)
 
 $(BUILD_DIR)/gds.hash: $(BUILD_DIR)/final.hash FORCE
 	$(call stamp,finish,$< flow/finish.py scripts/fixed_dates.py)

@@ -253,6 +253,7 @@ if {[info exists ::env(CLOCK_PATH_CORNER)]} {
   }
 
   set delays {}
+  set conditional {}
   set interconnects {}
   set channel [open $full_sdf]
   set instance ""
@@ -281,6 +282,14 @@ if {[info exists ::env(CLOCK_PATH_CORNER)]} {
       set fall [late $fall]
       if {$condition eq "" && ![dict exists $delays $key]} {
         dict set delays $key [list $rise $fall]
+      } elseif {$condition ne ""} {
+        # a cell with conditional arcs alone (the clock mux's XNOR2) takes the latest of its conditions
+        if {[dict exists $conditional $key]} {
+          lassign [dict get $conditional $key] old_rise old_fall
+          set rise [expr {$old_rise eq "" ? $rise : ($rise eq "" ? $old_rise : max($rise, $old_rise))}]
+          set fall [expr {$old_fall eq "" ? $fall : ($fall eq "" ? $old_fall : max($fall, $old_fall))}]
+        }
+        dict set conditional $key [list $rise $fall]
       }
       set condition ""
     } elseif {[regexp {^\s*\(IOPATH} $line]} {
@@ -288,6 +297,11 @@ if {[info exists ::env(CLOCK_PATH_CORNER)]} {
     }
   }
   close $channel
+  dict for {key value} $conditional {
+    if {![dict exists $delays $key]} {
+      dict set delays $key $value
+    }
+  }
 
   set channel [open $out_dir/clock_path_$corner.sdf w]
   puts $channel "(DELAYFILE\n (SDFVERSION \"3.0\")\n (DESIGN \"clock_path\")\n (DIVIDER .)\n (TIMESCALE 1ns)"

@@ -29,15 +29,15 @@ Port timing
 
 Port budgets count from the mean clock arrival at the block's registers. The
 neighbors are balanced to the block's insertion delay, which is at most 350 ps
-in both modes. At SS in run 14 (release 1.0) the core clock's registers and
-SRAM clock pins see 271.7 to 325.5 ps in mode A (mean 291.1 ps) and 274.3 to
-328.1 ps in mode B (mean 293.6 ps), and the HCLK registers 101.2 to 104.8 ps
-(mean 102.8 ps). The latest pin in both modes is an SRAM clock pin, whose
-figure rests on the SRAM's typical-only model; the registers alone reach
-317.5 ps (mode A) and 320.0 ps (mode B). The figures per pin group are in
-``doc/insertion_delay.rst``. Release 1.1 (run 15) reads the same extremes and
-means within 0.1 ps (``doc/release_1.1/insertion_delay.rst``), so the
-neighbors' balance holds for both releases.
+in both modes. At SS in run 17 (release 2.0) the core clock's registers and SRAM
+clock pins see 282.0 to 337.5 ps in mode A (mean 298.5 ps) and 284.1 to 339.5 ps
+in mode B (mean 300.5 ps), and the HCLK registers 101.4 to 104.5 ps (mean 103.2
+ps). The latest pins in both modes are the equalizer's delay line registers. The
+figures per pin group, with the SRAM clock pins, whose latency rests on the
+SRAM's typical-only model, are in the insertion-delay report of the hand-off.
+The means are 7.4 ps (mode A) and 6.9 ps (mode B) later than in releases 1.0 and
+1.1 (291.1 and 293.6 ps), so neighbors balanced to those releases must move by
+that much.
 
 =================  ==============  ==============  ================================
 Interface          Mode A          Mode B          Direction
@@ -146,11 +146,10 @@ abstract), and the activity of the mode A workload. The result is an estimate.
 Open items
 ----------
 
-The muxed core clock keeps every phase at 400 ps or longer with the routed
-delays of run 14, but by a small margin: the shortest high phase in mode A is
-401.7 ps at SS, 401.3 ps at TT and 400.9 ps at FF in static timing
-(``make clock-duty``), and 401.1 ps at FF in the SDF simulation of the
-routed clock path. Mode B keeps at least 500.7 ps. The chip's clock sources
-must deliver CLK_A and CLK_B at a 50% duty cycle at the ports; any distortion
-ahead of the ports comes off that margin. ``doc/release.rst`` lists the other
-open items.
+In the SDF simulation of run 17's routed clock path the muxed core clock keeps
+every phase at the registers at 401.4 ps or longer at SS, TT and FF, but static
+timing with 5% OCV (``make clock-duty``) reads the low phase of the delay line's
+registers in mode A at 399.3 ps at SS and 399.9 ps at TT, under the 400 ps
+limit. Mode B keeps at least 500.4 ps. The chip's clock sources
+must deliver CLK_A and CLK_B at a 50% duty cycle at the ports; any distortion ahead of the ports comes off the simulated margin of 1.4 ps.
+The release record lists the other open items.

@@ -1,22 +1,16 @@
 Release
 =======
 
-Release 1.0 of ``hic`` is run 14 (``runs/insertion.rst``). Its build was made
-in a clean clone with 12 threads in two steps: ``make place`` from an empty
-build folder at commit a938692, then ``make views`` at commit cbf0b5c, which
-changes only the tree stage (``flow/cts.tcl``) and the Makefile's thread count;
-no input of synthesis or placement differs, and the placed database equals run
-13's byte for byte. ``make signoff SIGNOFF_FLAGS=--record`` on that build at
-commit a97799b, which adds the committed views, reports and records and
-changes no input of the flow, ran ``signoff run signoff/hic.toml -j 12
---record`` whole (SIGNOFF PASS, 30 checks passed; frozen, antenna and levels do not apply, and record wrote the figures) and the project's own checks, which passed.
-``signoff run signoff/hic.toml -j 12 --release`` on the same build, in a clean
-checkout of commit f1c3ade (the commit that records these figures), ended
-``SIGNOFF PASS hic: 31 passed; not applicable: frozen, antenna, levels`` in
-1,449 s, record included (19 of 19 figures within their bounds).
+Release 2.0 of ``hic`` is run 17 (``runs/release_2_0.rst``): release 1.1's
+RTL with the three mends of design review cases 34 to 36, laid out by a full
+run of the flow. Its build folder was filled in pieces at 12 threads:
+synthesis and placement at commit d3526e8, the tree stage onward at commit
+0f8ff8e, and the final stage, the GDS and the views at commit a2a8fd1, whose
+flow inputs before the final stage are those of 0f8ff8e. ``make signoff SIGNOFF_FLAGS=--record`` on that build at commit 5f94112, which adds the committed views and reports, ran ``signoff run signoff/hic.toml -j 12 --record``, which ended ``SIGNOFF PASS hic: 30 passed; not applicable: frozen, antenna, levels, record`` and wrote ``runs/signoff.csv``. Two of the project's own checks miss (open items below), so release 2.0 is not signed off. ``signoff run --release`` was not run.
+The make targets, paths and sources of this section are the current ones.
 
-Deliverables
-------------
+Release 2.0
+-----------
 
 =========================================  ========================================  ==============================
 Deliverable                                Path                                      Built by
@@ -27,6 +21,88 @@ Netlist, without and with supplies         ``build/hic/views/hic.v``, ``hic_pg.v
 Parasitics (OpenRCX, one corner)           ``build/hic/views/hic.spef``              ``make views``
 Timing models, each mode at SS, TT, FF     ``views/hic_MODE_CORNER.lib``             ``make views``, ``make handoff-views``
 Constraints, each mode and corner          ``views/hic_MODE_CORNER.sdc``             ``make views``, ``make handoff-views``
+Pin order                                  ``doc/pin_order.rst``                     ``make pin-order``
+Insertion-delay report                     ``doc/insertion_delay.rst``               ``make insertion-report``
+A-B-A clock switch                         ``tests/clock_switch/``                   ``make sim-clock-switch``, ``make sim-clock-switch-sdf``
+Integration notes                          ``doc/integration.rst``
+=========================================  ========================================  ==============================
+
+The GDS and the SPEF are written with their dates set to zero
+(``scripts/fixed_dates.py``), so that a rebuild gives the same bytes. Their
+SHA-256 from run 17 (``make view-checksums``):
+
+===============  ===========  ================================================================
+File             Bytes        SHA-256
+===============  ===========  ================================================================
+``hic.gds``      134,169,164  c2ab9bc255445fdc97e4cda63fe8015e8d6df82665ec722eed91c8440f7c8b66
+``hic.spef``     138,789,342  fe95b8aa65dc8753f31642b5ac61912b76876893814686e712c7fa8994bf8b54
+``hic.v``        27,817,313   13a3bbaf9e97744a9ab064cb1f1f15abce344b3d759ebf5709b9b5aa102e99f0
+``hic_pg.v``     40,758,791   f28a0d180a5b21a7ec6e8db4ddd792a17e5e32f0be8cca1b6ae83b571d641167
+===============  ===========  ================================================================
+
+The ports, pins and outline are those of release 1.0. The LEF and the
+Liberty views are new, since the insertion delays moved.
+
+================================  ==========  =================================================================
+Result                            Limit       Run 17
+================================  ==========  =================================================================
+setup at SS, func_A               0           +30.0 ps
+setup at SS, func_B               0           +138.9 ps
+setup at SS, scan_shift           0           +202.0 ps
+hold, every mode                  0           +1.6 ps at FF, +8.2 ps at TT, +15.9 ps at SS
+insertion, func_A / func_B        350 ps      337.5 / 339.5 ps (``doc/insertion_delay.rst``)
+skew within the core clock        80 ps       55.4 ps
+mode difference, port registers   25 ps       2.0 ps
+shortest phase, muxed clock       400 ps      401.4 ps in the SDF simulation of the routed clock path;
+                                              static timing with 5% OCV: 399.2 ps (low phase, SS) and
+                                              399.9 ps (TT) in func_A, missed; func_B 500.4 ps
+utilization (routed)              54 ± 3%     57.2%, missed
+================================  ==========  =================================================================
+
+Open items of release 2.0, also in ``signoff/pending``:
+
+- The static duty check misses by 0.74 ps at SS and 0.09 ps at TT on the low
+  phase of the equalizer's delay line registers. A swap that mends it puts
+  them over the insertion limit in func_B (``runs/release_2_0.rst``).
+- The routed utilization is 57.2%, over the floorplan check's band.
+- The build was made in pieces (above), not by one ``make signoff`` from an
+  empty build folder.
+- ``ID`` reads 0x48494301, as in releases 1.0 and 1.1.
+- Figures through the SRAMs rest on their typical-only abstract model and are
+  estimates, as are power and IR drop. Mutant 6 survives.
+
+Release 1.0
+-----------
+
+The make targets, paths and sources named in this section and the next are those
+of the commits named there. Release 1.0 of ``hic`` is run 14
+(``runs/insertion.rst``). Its build was made in a clean clone with 12 threads in
+two steps: ``make place`` from an empty build folder at commit a938692, then
+``make views`` at commit cbf0b5c, which changes only the tree stage
+(``flow/cts.tcl``) and the Makefile's thread count; no input of synthesis or
+placement differs, and the placed database equals run 13's byte for byte. ``make
+signoff SIGNOFF_FLAGS=--record`` on that build at commit a97799b, which adds the
+committed views, reports and records and changes no input of the flow, ran
+``signoff run signoff/hic.toml -j 12 --record`` whole (SIGNOFF PASS, 30 checks
+passed; frozen, antenna and levels do not apply, and record wrote the figures)
+and the project's own checks, which passed. ``signoff run signoff/hic.toml -j 12
+--release`` on the same build, in a clean checkout of commit f1c3ade (the commit
+that records these figures), ended ``SIGNOFF PASS hic: 31 passed; not
+applicable: frozen, antenna, levels`` in 1,449 s, record included (19 of 19
+figures within their bounds).
+
+Deliverables
+------------
+
+=========================================  ========================================  ==============================
+Deliverable                                Path                                      Built by
+=========================================  ========================================  ==============================
+Layout                                     ``build/hic/views/hic.gds``               ``make views``
+Abstract                                   ``views/release_1.0/hic.lef``             ``make views``, ``make handoff-views``
+Netlist, without and with supplies         ``build/hic/views/hic.v``, ``hic_pg.v``   ``make views``
+Parasitics (OpenRCX, one corner)           ``build/hic/views/hic.spef``              ``make views``
+Timing models, each mode at SS, TT, FF     ``views/release_1.0/*.lib``               ``make views``, ``make handoff-views``
+Constraints, each mode and corner          ``views/release_1.0/*.sdc``               ``make views``, ``make handoff-views``
 Pin order                                  ``doc/release_1.0/pin_order.rst``         ``make pin-order``
 Insertion-delay report                     ``doc/release_1.0/insertion_delay.rst``   ``make insertion-report``
 A-B-A clock switch                         ``tests/clock_switch/``                   ``make sim-clock-switch``, ``make sim-clock-switch-sdf``
@@ -161,8 +237,8 @@ Open items of release 1.1:
 Release 1.2
 -----------
 
-Release 1.2 (spare cells, the revision field and the reset fix, ``doc/metal_eco.rst``)
-is not built. Its ECO's incremental detailed route did not end in the six
-trials of run 16 (``runs/release_1_2_eco.rst``), so it has no deliverables yet.
-Its bench, cases and planted faults pass on the patched RTL, and releases 1.0
-and 1.1 are unchanged.
+Release 1.2 (spare cells, a metal-programmable revision field and the reset
+fix, as an ECO on release 1.1, with its metal-only change guide at commit
+5ea1fe5) was not built. Its ECO's incremental detailed route did not end in
+the six trials of run 16 (``runs/release_1_2_eco.rst``), so it has no
+deliverables. Release 2.0 does not carry its spare cells or revision field.

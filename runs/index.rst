@@ -201,3 +201,13 @@ record below the table.
      - n/a
      - router stopped (DRT-1231) or markers standing
      - 86,945 cells (85,778 and 1,167 new)
+   * - 17 :doc:`release_2_0`
+     - d3526e8, 0f8ff8e, a2a8fd1
+     - views; ``make signoff`` with ``--record``; release 2.0
+     - +30.0 (sign-off)
+     - 0.0
+     - +138.9 (sign-off)
+     - +1.6 (all modes, sign-off)
+     - 0
+     - 0
+     - 88,236 cells, SLVT 3.0%, 57.2%

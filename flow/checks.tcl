@@ -85,3 +85,10 @@ proc check_supplies {} {
     utl::error FLW 8 "$unconnected supply pins are not on a supply net"
   }
 }
+
+# hold repair with the delay cells free, and the cells the tools may not add barred again after it
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::dont_use_cells
+}

@@ -507,6 +507,7 @@ set tap_master [[ord::get_db] findMaster [dict get $inverter_for [lindex $clock_
 set tap_index 0
 set isolation_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
 set tap_wire_delay 0.3
+set tap_pair_length 100.0
 
 # latest arrival of the core clock's rising edge at a pin that carries it inverted, at SS, in ps
 proc inverted_arrival {iterm} {
@@ -605,10 +606,32 @@ foreach entry $late_gates {
     [$tap findITerm Y] connect $tap_net
     $tap setLocation $tap_x $tap_y
     $tap setPlacementStatus PLACED
-    $pin connect $tap_net
+    # repeaters along a long tap wire
+    # a gate driver at the end of run 17's 145 um tap wire saw so slow an edge that it passed the falling
+    # edge 9.7 ps later than the rising one (routed, SS), and the delay line's registers lost that much
+    # low phase; behind a 49 um wire the same buffer added 2.0 ps, and run 17's taps of up to 85 um kept
+    # the phases. each full tap_pair_length of wire gets a pair of inverters, spread evenly on the line
+    # from the tap to the gate's driver, which keeps the clock in phase and every piece of wire shorter
+    # than 70 um.
+    set wire [expr {double(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / $dbu}]
+    set repeaters [expr {2 * int($wire / $tap_pair_length)}]
+    set feed $tap_net
+    for {set step 1} {$step <= $repeaters} {incr step} {
+      set fraction [expr {double($step) / ($repeaters + 1)}]
+      set repeater [odb::dbInst_create $block $tap_master "clock_tap_repeater_${tap_index}_$step"]
+      set repeater_net [odb::dbNet_create $block "clock_tap_repeater_net_${tap_index}_$step"]
+      $repeater_net setSigType CLOCK
+      [$repeater findITerm A] connect $feed
+      [$repeater findITerm Y] connect $repeater_net
+      $repeater setLocation [expr {round($tap_x + $fraction * ($pin_x - $tap_x))}] \
+        [expr {round($tap_y + $fraction * ($pin_y - $tap_y))}]
+      $repeater setPlacementStatus PLACED
+      set feed $repeater_net
+    }
+    $pin connect $feed
     lappend moved_up [list $pin $output]
-    utl::info FLW 78 [format "%s: %s, %.1f ps late, now behind the inverting tap %s on %s, %.1f um away" \
-      [[$output getInst] getName] [$gate_driver getName] $error [$tap getName] [$best getName] $best_distance]
+    utl::info FLW 78 [format "%s: %s, %.1f ps late, now behind the inverting tap %s on %s, %.1f um away, %d repeaters" \
+      [[$output getInst] getName] [$gate_driver getName] $error [$tap getName] [$best getName] $best_distance $repeaters]
     continue
   }
   $gate_driver swapMaster $gate_driver_inverter
@@ -720,7 +743,7 @@ report_worst_slack -min
 # both corners are loaded, so setup is repaired at SS and hold at FF in one pass. the hold margin covers
 # the change from estimated to extracted wires.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

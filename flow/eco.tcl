@@ -95,7 +95,7 @@ foreach name $clock_ports {
 # incremental global route, which has no routes of the unchanged nets, stops on it (GRT-0703).
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 
 # changed cells: new ones, and those whose master changed
 set changed {}

@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin 5
+repair_hold 5
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

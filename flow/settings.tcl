@@ -40,6 +40,11 @@ set place_density 0.62
 # where sign-off read hold worse, get their margins in the flow's SDC.
 set setup_margin 20
 set hold_margin 5
+# hold repair alone may take the LVT delay cells, which the platform's *xp* pattern bars. it takes the one
+# with the most delay for its area, HB4xp67, which at FF passes about 2.3 times the delay of a BUFx2 for
+# 1.4 times its area (Liberty tables). run 17's 5,814 BUFx2 hold buffers took 1.4% of the core; on the
+# same placement the tree stage then inserted 2,480 HB4xp67 for 4,679 BUFx2.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # slew and capacitance margins of repair_design, in percent of the limits: run 8 had 23 pins over the
 # 320 ps slew limit at sign-off, most of them on the one tie net and on rst_n without a port buffer
 set slew_margin 20

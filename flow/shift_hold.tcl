@@ -23,7 +23,7 @@ report_worst_slack -min
 # hold in shift
 # the flow constraints hold only the scan ports to the tester's strobe, and leave the functional ports and the
 # reset to this mode. their hold is repaired here, where setup has the scan clock's 10 ns.
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -219,13 +219,18 @@ proc clock_root {inst} {
   }
   return ""
 }
-# repair and hold buffers may sit on the chain and enable nets
+# repair and hold buffers may sit on the chain and enable nets. hold repair takes BUFx2 or the delay
+# cells HBnxp67, which are buffers too.
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match HB* $master]}]
+}
 proc through_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    if {[is_buffer $inst]} {
       lappend found {*}[through_buffers [[$inst findITerm Y] getNet]]
     } else {
       lappend found $iterm
@@ -241,7 +246,7 @@ proc source_net {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![is_buffer $driver]} {
       return $net
     }
     set net [[$driver findITerm A] getNet]
@@ -256,7 +261,7 @@ proc ports_behind_buffers {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    if {[is_buffer $inst]} {
       lappend found {*}[ports_behind_buffers [[$inst findITerm Y] getNet]]
     }
   }

@@ -7,9 +7,9 @@ shape in um from the die origin. The die is 196.722 x 164.700 um. The supply
 pins VDD and VSS are straps on M9 across the whole die and are not listed.
 
 The table is written by ``make pin-order`` (``scripts/pin_order.tcl``) from the
-routed DEF of run 17 (make views at commit a2a8fd1, 12 threads), and is not
-edited by hand. The script fails when a pin is not on the edge that the
-floorplan of the specification gives its group:
+routed DEF of run 18 (make signoff from an empty build folder at commit c42966a,
+12 threads), and is not edited by hand. The script fails when a pin is not on
+the edge that the floorplan of the specification gives its group:
 
 ==========================  =====  ================================
 Pins                        Edge   Place on the edge

@@ -40,31 +40,31 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram_256x64]
 
 # observation stream
-# CLK_A delays count from u_basis.basis_square[27]$_SDFFE_PP0P_/CLK, reached 167.859 ps early and 204.919 ps late at FF
-set_input_delay -clock CLK_A -max 570.919 [get_ports {obs_tdata* obs_tvalid}]
-set_input_delay -clock CLK_A -min 167.859 [get_ports {obs_tdata* obs_tvalid}]
-set_output_delay -clock CLK_A -max 161.081 [get_ports obs_tready]
-set_output_delay -clock CLK_A -min -167.859 [get_ports obs_tready]
+# CLK_A delays count from u_calib.minus_real[24]$_DFF_P_/CLK, reached 166.547 ps early and 203.634 ps late at FF
+set_input_delay -clock CLK_A -max 569.634 [get_ports {obs_tdata* obs_tvalid}]
+set_input_delay -clock CLK_A -min 166.547 [get_ports {obs_tdata* obs_tvalid}]
+set_output_delay -clock CLK_A -max 162.366 [get_ports obs_tready]
+set_output_delay -clock CLK_A -min -166.547 [get_ports obs_tready]
 
 # rx input stream
-set_input_delay -clock CLK_A -max 530.919 [get_ports {rxi_tdata* rxi_tvalid}]
-set_input_delay -clock CLK_A -min 167.859 [get_ports {rxi_tdata* rxi_tvalid}]
-set_output_delay -clock CLK_A -max 121.081 [get_ports rxi_tready]
-set_output_delay -clock CLK_A -min -167.859 [get_ports rxi_tready]
+set_input_delay -clock CLK_A -max 529.634 [get_ports {rxi_tdata* rxi_tvalid}]
+set_input_delay -clock CLK_A -min 166.547 [get_ports {rxi_tdata* rxi_tvalid}]
+set_output_delay -clock CLK_A -max 122.366 [get_ports rxi_tready]
+set_output_delay -clock CLK_A -min -166.547 [get_ports rxi_tready]
 
 # rx output stream
-set_output_delay -clock CLK_A -max 202.081 [get_ports {rxo_tdata* rxo_tvalid}]
-set_output_delay -clock CLK_A -min -167.859 [get_ports {rxo_tdata* rxo_tvalid}]
-set_input_delay -clock CLK_A -max 611.919 [get_ports rxo_tready]
-set_input_delay -clock CLK_A -min 167.859 [get_ports rxo_tready]
+set_output_delay -clock CLK_A -max 203.366 [get_ports {rxo_tdata* rxo_tvalid}]
+set_output_delay -clock CLK_A -min -166.547 [get_ports {rxo_tdata* rxo_tvalid}]
+set_input_delay -clock CLK_A -max 610.634 [get_ports rxo_tready]
+set_input_delay -clock CLK_A -min 166.547 [get_ports rxo_tready]
 
 # ahb-lite
-# HCLK delays count from u_bridge.held_address[7]$_DFFE_PP_/CLK, reached 55.579 ps early and 65.896 ps late at FF
+# HCLK delays count from u_bridge.held_data[17]$_DFFE_PP_/CLK, reached 55.500 ps early and 65.903 ps late at FF
 set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn}]
-set_input_delay -clock HCLK -max 2565.896 $bus_inputs
-set_input_delay -clock HCLK -min 55.579 $bus_inputs
-set_output_delay -clock HCLK -max 2434.104 [get_ports {hrdata* hreadyout hresp}]
-set_output_delay -clock HCLK -min -55.579 [get_ports {hrdata* hreadyout hresp}]
+set_input_delay -clock HCLK -max 2565.903 $bus_inputs
+set_input_delay -clock HCLK -min 55.500 $bus_inputs
+set_output_delay -clock HCLK -max 2434.097 [get_ports {hrdata* hreadyout hresp}]
+set_output_delay -clock HCLK -min -55.500 [get_ports {hrdata* hreadyout hresp}]
 
 # scan ports
 # the tester's 4 ns budget holds in this mode too. scan_in[15] heads the HCLK chain and is timed against
@@ -76,12 +76,12 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
 }
 set scan_inputs [get_ports [concat $core_scan_inputs scan_en scan_mode scan_clk]]
-set_input_delay -clock CLK_A -max 4204.919 $scan_inputs
-set_input_delay -clock CLK_A -min 167.859 $scan_inputs
-set_input_delay -clock HCLK -max 4065.896 [get_ports {scan_in[15]}]
-set_input_delay -clock HCLK -min 55.579 [get_ports {scan_in[15]}]
-set_output_delay -clock CLK_A -max 3795.081 [get_ports scan_out*]
-set_output_delay -clock CLK_A -min -167.859 [get_ports scan_out*]
+set_input_delay -clock CLK_A -max 4203.634 $scan_inputs
+set_input_delay -clock CLK_A -min 166.547 $scan_inputs
+set_input_delay -clock HCLK -max 4065.903 [get_ports {scan_in[15]}]
+set_input_delay -clock HCLK -min 55.500 [get_ports {scan_in[15]}]
+set_output_delay -clock CLK_A -max 3796.366 [get_ports scan_out*]
+set_output_delay -clock CLK_A -min -166.547 [get_ports scan_out*]
 set_false_path -setup -from [get_ports $core_scan_inputs] -to [get_clocks CLK_A]
 
 # asynchronous inputs

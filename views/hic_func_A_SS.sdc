@@ -40,31 +40,31 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram_256x64]
 
 # observation stream
-# CLK_A delays count from u_bridge.core_address[7]$_DFFE_PP_/CLK, reached 241.466 ps early and 297.278 ps late at SS
-set_input_delay -clock CLK_A -max 663.278 [get_ports {obs_tdata* obs_tvalid}]
-set_input_delay -clock CLK_A -min 241.466 [get_ports {obs_tdata* obs_tvalid}]
-set_output_delay -clock CLK_A -max 68.722 [get_ports obs_tready]
-set_output_delay -clock CLK_A -min -241.466 [get_ports obs_tready]
+# CLK_A delays count from u_oeq.gen_tap[3].u_mult.product[5]$_DFF_P_/CLK, reached 239.677 ps early and 296.557 ps late at SS
+set_input_delay -clock CLK_A -max 662.557 [get_ports {obs_tdata* obs_tvalid}]
+set_input_delay -clock CLK_A -min 239.677 [get_ports {obs_tdata* obs_tvalid}]
+set_output_delay -clock CLK_A -max 69.443 [get_ports obs_tready]
+set_output_delay -clock CLK_A -min -239.677 [get_ports obs_tready]
 
 # rx input stream
-set_input_delay -clock CLK_A -max 623.278 [get_ports {rxi_tdata* rxi_tvalid}]
-set_input_delay -clock CLK_A -min 241.466 [get_ports {rxi_tdata* rxi_tvalid}]
-set_output_delay -clock CLK_A -max 28.722 [get_ports rxi_tready]
-set_output_delay -clock CLK_A -min -241.466 [get_ports rxi_tready]
+set_input_delay -clock CLK_A -max 622.557 [get_ports {rxi_tdata* rxi_tvalid}]
+set_input_delay -clock CLK_A -min 239.677 [get_ports {rxi_tdata* rxi_tvalid}]
+set_output_delay -clock CLK_A -max 29.443 [get_ports rxi_tready]
+set_output_delay -clock CLK_A -min -239.677 [get_ports rxi_tready]
 
 # rx output stream
-set_output_delay -clock CLK_A -max 109.722 [get_ports {rxo_tdata* rxo_tvalid}]
-set_output_delay -clock CLK_A -min -241.466 [get_ports {rxo_tdata* rxo_tvalid}]
-set_input_delay -clock CLK_A -max 704.278 [get_ports rxo_tready]
-set_input_delay -clock CLK_A -min 241.466 [get_ports rxo_tready]
+set_output_delay -clock CLK_A -max 110.443 [get_ports {rxo_tdata* rxo_tvalid}]
+set_output_delay -clock CLK_A -min -239.677 [get_ports {rxo_tdata* rxo_tvalid}]
+set_input_delay -clock CLK_A -max 703.557 [get_ports rxo_tready]
+set_input_delay -clock CLK_A -min 239.677 [get_ports rxo_tready]
 
 # ahb-lite
-# HCLK delays count from u_bridge.held_data[25]$_DFFE_PP_/CLK, reached 85.684 ps early and 103.193 ps late at SS
+# HCLK delays count from u_ahb_slave.access_address[4]$_DFFE_PP_/CLK, reached 85.498 ps early and 103.106 ps late at SS
 set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn}]
-set_input_delay -clock HCLK -max 2603.193 $bus_inputs
-set_input_delay -clock HCLK -min 85.684 $bus_inputs
-set_output_delay -clock HCLK -max 2396.807 [get_ports {hrdata* hreadyout hresp}]
-set_output_delay -clock HCLK -min -85.684 [get_ports {hrdata* hreadyout hresp}]
+set_input_delay -clock HCLK -max 2603.106 $bus_inputs
+set_input_delay -clock HCLK -min 85.498 $bus_inputs
+set_output_delay -clock HCLK -max 2396.894 [get_ports {hrdata* hreadyout hresp}]
+set_output_delay -clock HCLK -min -85.498 [get_ports {hrdata* hreadyout hresp}]
 
 # scan ports
 # the tester's 4 ns budget holds in this mode too. scan_in[15] heads the HCLK chain and is timed against
@@ -76,12 +76,12 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
 }
 set scan_inputs [get_ports [concat $core_scan_inputs scan_en scan_mode scan_clk]]
-set_input_delay -clock CLK_A -max 4297.278 $scan_inputs
-set_input_delay -clock CLK_A -min 241.466 $scan_inputs
-set_input_delay -clock HCLK -max 4103.193 [get_ports {scan_in[15]}]
-set_input_delay -clock HCLK -min 85.684 [get_ports {scan_in[15]}]
-set_output_delay -clock CLK_A -max 3702.722 [get_ports scan_out*]
-set_output_delay -clock CLK_A -min -241.466 [get_ports scan_out*]
+set_input_delay -clock CLK_A -max 4296.557 $scan_inputs
+set_input_delay -clock CLK_A -min 239.677 $scan_inputs
+set_input_delay -clock HCLK -max 4103.106 [get_ports {scan_in[15]}]
+set_input_delay -clock HCLK -min 85.498 [get_ports {scan_in[15]}]
+set_output_delay -clock CLK_A -max 3703.443 [get_ports scan_out*]
+set_output_delay -clock CLK_A -min -239.677 [get_ports scan_out*]
 set_false_path -setup -from [get_ports $core_scan_inputs] -to [get_clocks CLK_A]
 
 # asynchronous inputs

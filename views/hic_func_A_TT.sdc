@@ -40,31 +40,31 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram_256x64]
 
 # observation stream
-# CLK_A delays count from u_canceller.g_bank[11].word[0]$_SDFFE_PP0P_/CLK, reached 190.994 ps early and 237.734 ps late at TT
-set_input_delay -clock CLK_A -max 603.734 [get_ports {obs_tdata* obs_tvalid}]
-set_input_delay -clock CLK_A -min 190.994 [get_ports {obs_tdata* obs_tvalid}]
-set_output_delay -clock CLK_A -max 128.266 [get_ports obs_tready]
-set_output_delay -clock CLK_A -min -190.994 [get_ports obs_tready]
+# CLK_A delays count from u_canceller.g_mac[4].u_mult.carry_stage[31]$_DFF_P_/CLK, reached 191.099 ps early and 235.035 ps late at TT
+set_input_delay -clock CLK_A -max 601.035 [get_ports {obs_tdata* obs_tvalid}]
+set_input_delay -clock CLK_A -min 191.099 [get_ports {obs_tdata* obs_tvalid}]
+set_output_delay -clock CLK_A -max 130.965 [get_ports obs_tready]
+set_output_delay -clock CLK_A -min -191.099 [get_ports obs_tready]
 
 # rx input stream
-set_input_delay -clock CLK_A -max 563.734 [get_ports {rxi_tdata* rxi_tvalid}]
-set_input_delay -clock CLK_A -min 190.994 [get_ports {rxi_tdata* rxi_tvalid}]
-set_output_delay -clock CLK_A -max 88.266 [get_ports rxi_tready]
-set_output_delay -clock CLK_A -min -190.994 [get_ports rxi_tready]
+set_input_delay -clock CLK_A -max 561.035 [get_ports {rxi_tdata* rxi_tvalid}]
+set_input_delay -clock CLK_A -min 191.099 [get_ports {rxi_tdata* rxi_tvalid}]
+set_output_delay -clock CLK_A -max 90.965 [get_ports rxi_tready]
+set_output_delay -clock CLK_A -min -191.099 [get_ports rxi_tready]
 
 # rx output stream
-set_output_delay -clock CLK_A -max 169.266 [get_ports {rxo_tdata* rxo_tvalid}]
-set_output_delay -clock CLK_A -min -190.994 [get_ports {rxo_tdata* rxo_tvalid}]
-set_input_delay -clock CLK_A -max 644.734 [get_ports rxo_tready]
-set_input_delay -clock CLK_A -min 190.994 [get_ports rxo_tready]
+set_output_delay -clock CLK_A -max 171.965 [get_ports {rxo_tdata* rxo_tvalid}]
+set_output_delay -clock CLK_A -min -191.099 [get_ports {rxo_tdata* rxo_tvalid}]
+set_input_delay -clock CLK_A -max 642.035 [get_ports rxo_tready]
+set_input_delay -clock CLK_A -min 191.099 [get_ports rxo_tready]
 
 # ahb-lite
-# HCLK delays count from u_bridge.held_data[7]$_DFFE_PP_/CLK, reached 65.880 ps early and 78.666 ps late at TT
+# HCLK delays count from u_bridge.held_data[10]$_DFFE_PP_/CLK, reached 65.765 ps early and 78.638 ps late at TT
 set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn}]
-set_input_delay -clock HCLK -max 2578.666 $bus_inputs
-set_input_delay -clock HCLK -min 65.880 $bus_inputs
-set_output_delay -clock HCLK -max 2421.334 [get_ports {hrdata* hreadyout hresp}]
-set_output_delay -clock HCLK -min -65.880 [get_ports {hrdata* hreadyout hresp}]
+set_input_delay -clock HCLK -max 2578.638 $bus_inputs
+set_input_delay -clock HCLK -min 65.765 $bus_inputs
+set_output_delay -clock HCLK -max 2421.362 [get_ports {hrdata* hreadyout hresp}]
+set_output_delay -clock HCLK -min -65.765 [get_ports {hrdata* hreadyout hresp}]
 
 # scan ports
 # the tester's 4 ns budget holds in this mode too. scan_in[15] heads the HCLK chain and is timed against
@@ -76,12 +76,12 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
 }
 set scan_inputs [get_ports [concat $core_scan_inputs scan_en scan_mode scan_clk]]
-set_input_delay -clock CLK_A -max 4237.734 $scan_inputs
-set_input_delay -clock CLK_A -min 190.994 $scan_inputs
-set_input_delay -clock HCLK -max 4078.666 [get_ports {scan_in[15]}]
-set_input_delay -clock HCLK -min 65.880 [get_ports {scan_in[15]}]
-set_output_delay -clock CLK_A -max 3762.266 [get_ports scan_out*]
-set_output_delay -clock CLK_A -min -190.994 [get_ports scan_out*]
+set_input_delay -clock CLK_A -max 4235.035 $scan_inputs
+set_input_delay -clock CLK_A -min 191.099 $scan_inputs
+set_input_delay -clock HCLK -max 4078.638 [get_ports {scan_in[15]}]
+set_input_delay -clock HCLK -min 65.765 [get_ports {scan_in[15]}]
+set_output_delay -clock CLK_A -max 3764.965 [get_ports scan_out*]
+set_output_delay -clock CLK_A -min -191.099 [get_ports scan_out*]
 set_false_path -setup -from [get_ports $core_scan_inputs] -to [get_clocks CLK_A]
 
 # asynchronous inputs

@@ -40,31 +40,31 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram_256x64]
 
 # observation stream
-# CLK_B delays count from u_calib.u_multiply0.carry_stage[8]$_DFF_P_/CLK, reached 244.355 ps early and 299.842 ps late at SS
-set_input_delay -clock CLK_B -max 757.842 [get_ports {obs_tdata* obs_tvalid}]
-set_input_delay -clock CLK_B -min 244.355 [get_ports {obs_tdata* obs_tvalid}]
-set_output_delay -clock CLK_B -max 158.158 [get_ports obs_tready]
-set_output_delay -clock CLK_B -min -244.355 [get_ports obs_tready]
+# CLK_B delays count from u_lms.rounding[13]$_SDFFCE_PP0P_/CLK, reached 243.043 ps early and 298.617 ps late at SS
+set_input_delay -clock CLK_B -max 756.617 [get_ports {obs_tdata* obs_tvalid}]
+set_input_delay -clock CLK_B -min 243.043 [get_ports {obs_tdata* obs_tvalid}]
+set_output_delay -clock CLK_B -max 159.383 [get_ports obs_tready]
+set_output_delay -clock CLK_B -min -243.043 [get_ports obs_tready]
 
 # rx input stream
-set_input_delay -clock CLK_B -max 706.842 [get_ports {rxi_tdata* rxi_tvalid}]
-set_input_delay -clock CLK_B -min 244.355 [get_ports {rxi_tdata* rxi_tvalid}]
-set_output_delay -clock CLK_B -max 107.158 [get_ports rxi_tready]
-set_output_delay -clock CLK_B -min -244.355 [get_ports rxi_tready]
+set_input_delay -clock CLK_B -max 705.617 [get_ports {rxi_tdata* rxi_tvalid}]
+set_input_delay -clock CLK_B -min 243.043 [get_ports {rxi_tdata* rxi_tvalid}]
+set_output_delay -clock CLK_B -max 108.383 [get_ports rxi_tready]
+set_output_delay -clock CLK_B -min -243.043 [get_ports rxi_tready]
 
 # rx output stream
-set_output_delay -clock CLK_B -max 209.158 [get_ports {rxo_tdata* rxo_tvalid}]
-set_output_delay -clock CLK_B -min -244.355 [get_ports {rxo_tdata* rxo_tvalid}]
-set_input_delay -clock CLK_B -max 808.842 [get_ports rxo_tready]
-set_input_delay -clock CLK_B -min 244.355 [get_ports rxo_tready]
+set_output_delay -clock CLK_B -max 210.383 [get_ports {rxo_tdata* rxo_tvalid}]
+set_output_delay -clock CLK_B -min -243.043 [get_ports {rxo_tdata* rxo_tvalid}]
+set_input_delay -clock CLK_B -max 807.617 [get_ports rxo_tready]
+set_input_delay -clock CLK_B -min 243.043 [get_ports rxo_tready]
 
 # ahb-lite
-# HCLK delays count from u_bridge.held_data[25]$_DFFE_PP_/CLK, reached 85.684 ps early and 103.193 ps late at SS
+# HCLK delays count from u_ahb_slave.access_address[4]$_DFFE_PP_/CLK, reached 85.498 ps early and 103.106 ps late at SS
 set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn}]
-set_input_delay -clock HCLK -max 2603.193 $bus_inputs
-set_input_delay -clock HCLK -min 85.684 $bus_inputs
-set_output_delay -clock HCLK -max 2396.807 [get_ports {hrdata* hreadyout hresp}]
-set_output_delay -clock HCLK -min -85.684 [get_ports {hrdata* hreadyout hresp}]
+set_input_delay -clock HCLK -max 2603.106 $bus_inputs
+set_input_delay -clock HCLK -min 85.498 $bus_inputs
+set_output_delay -clock HCLK -max 2396.894 [get_ports {hrdata* hreadyout hresp}]
+set_output_delay -clock HCLK -min -85.498 [get_ports {hrdata* hreadyout hresp}]
 
 # scan ports
 # the tester's 4 ns budget holds in this mode too. scan_in[15] heads the HCLK chain and is timed against
@@ -76,12 +76,12 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
 }
 set scan_inputs [get_ports [concat $core_scan_inputs scan_en scan_mode scan_clk]]
-set_input_delay -clock CLK_B -max 4299.842 $scan_inputs
-set_input_delay -clock CLK_B -min 244.355 $scan_inputs
-set_input_delay -clock HCLK -max 4103.193 [get_ports {scan_in[15]}]
-set_input_delay -clock HCLK -min 85.684 [get_ports {scan_in[15]}]
-set_output_delay -clock CLK_B -max 3700.158 [get_ports scan_out*]
-set_output_delay -clock CLK_B -min -244.355 [get_ports scan_out*]
+set_input_delay -clock CLK_B -max 4298.617 $scan_inputs
+set_input_delay -clock CLK_B -min 243.043 $scan_inputs
+set_input_delay -clock HCLK -max 4103.106 [get_ports {scan_in[15]}]
+set_input_delay -clock HCLK -min 85.498 [get_ports {scan_in[15]}]
+set_output_delay -clock CLK_B -max 3701.383 [get_ports scan_out*]
+set_output_delay -clock CLK_B -min -243.043 [get_ports scan_out*]
 set_false_path -setup -from [get_ports $core_scan_inputs] -to [get_clocks CLK_B]
 
 # asynchronous inputs

@@ -40,31 +40,31 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram_256x64]
 
 # observation stream
-# CLK_B delays count from u_lms.sum_q[7]$_DFF_P_/CLK, reached 195.285 ps early and 238.087 ps late at TT
-set_input_delay -clock CLK_B -max 696.087 [get_ports {obs_tdata* obs_tvalid}]
-set_input_delay -clock CLK_B -min 195.285 [get_ports {obs_tdata* obs_tvalid}]
-set_output_delay -clock CLK_B -max 219.913 [get_ports obs_tready]
-set_output_delay -clock CLK_B -min -195.285 [get_ports obs_tready]
+# CLK_B delays count from u_interp.gain_sum[27]$_DFFE_PP_/CLK, reached 194.065 ps early and 236.725 ps late at TT
+set_input_delay -clock CLK_B -max 694.725 [get_ports {obs_tdata* obs_tvalid}]
+set_input_delay -clock CLK_B -min 194.065 [get_ports {obs_tdata* obs_tvalid}]
+set_output_delay -clock CLK_B -max 221.275 [get_ports obs_tready]
+set_output_delay -clock CLK_B -min -194.065 [get_ports obs_tready]
 
 # rx input stream
-set_input_delay -clock CLK_B -max 645.087 [get_ports {rxi_tdata* rxi_tvalid}]
-set_input_delay -clock CLK_B -min 195.285 [get_ports {rxi_tdata* rxi_tvalid}]
-set_output_delay -clock CLK_B -max 168.913 [get_ports rxi_tready]
-set_output_delay -clock CLK_B -min -195.285 [get_ports rxi_tready]
+set_input_delay -clock CLK_B -max 643.725 [get_ports {rxi_tdata* rxi_tvalid}]
+set_input_delay -clock CLK_B -min 194.065 [get_ports {rxi_tdata* rxi_tvalid}]
+set_output_delay -clock CLK_B -max 170.275 [get_ports rxi_tready]
+set_output_delay -clock CLK_B -min -194.065 [get_ports rxi_tready]
 
 # rx output stream
-set_output_delay -clock CLK_B -max 270.913 [get_ports {rxo_tdata* rxo_tvalid}]
-set_output_delay -clock CLK_B -min -195.285 [get_ports {rxo_tdata* rxo_tvalid}]
-set_input_delay -clock CLK_B -max 747.087 [get_ports rxo_tready]
-set_input_delay -clock CLK_B -min 195.285 [get_ports rxo_tready]
+set_output_delay -clock CLK_B -max 272.275 [get_ports {rxo_tdata* rxo_tvalid}]
+set_output_delay -clock CLK_B -min -194.065 [get_ports {rxo_tdata* rxo_tvalid}]
+set_input_delay -clock CLK_B -max 745.725 [get_ports rxo_tready]
+set_input_delay -clock CLK_B -min 194.065 [get_ports rxo_tready]
 
 # ahb-lite
-# HCLK delays count from u_bridge.held_data[7]$_DFFE_PP_/CLK, reached 65.880 ps early and 78.666 ps late at TT
+# HCLK delays count from u_bridge.held_data[10]$_DFFE_PP_/CLK, reached 65.765 ps early and 78.638 ps late at TT
 set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn}]
-set_input_delay -clock HCLK -max 2578.666 $bus_inputs
-set_input_delay -clock HCLK -min 65.880 $bus_inputs
-set_output_delay -clock HCLK -max 2421.334 [get_ports {hrdata* hreadyout hresp}]
-set_output_delay -clock HCLK -min -65.880 [get_ports {hrdata* hreadyout hresp}]
+set_input_delay -clock HCLK -max 2578.638 $bus_inputs
+set_input_delay -clock HCLK -min 65.765 $bus_inputs
+set_output_delay -clock HCLK -max 2421.362 [get_ports {hrdata* hreadyout hresp}]
+set_output_delay -clock HCLK -min -65.765 [get_ports {hrdata* hreadyout hresp}]
 
 # scan ports
 # the tester's 4 ns budget holds in this mode too. scan_in[15] heads the HCLK chain and is timed against
@@ -76,12 +76,12 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
 }
 set scan_inputs [get_ports [concat $core_scan_inputs scan_en scan_mode scan_clk]]
-set_input_delay -clock CLK_B -max 4238.087 $scan_inputs
-set_input_delay -clock CLK_B -min 195.285 $scan_inputs
-set_input_delay -clock HCLK -max 4078.666 [get_ports {scan_in[15]}]
-set_input_delay -clock HCLK -min 65.880 [get_ports {scan_in[15]}]
-set_output_delay -clock CLK_B -max 3761.913 [get_ports scan_out*]
-set_output_delay -clock CLK_B -min -195.285 [get_ports scan_out*]
+set_input_delay -clock CLK_B -max 4236.725 $scan_inputs
+set_input_delay -clock CLK_B -min 194.065 $scan_inputs
+set_input_delay -clock HCLK -max 4078.638 [get_ports {scan_in[15]}]
+set_input_delay -clock HCLK -min 65.765 [get_ports {scan_in[15]}]
+set_output_delay -clock CLK_B -max 3763.275 [get_ports scan_out*]
+set_output_delay -clock CLK_B -min -194.065 [get_ports scan_out*]
 set_false_path -setup -from [get_ports $core_scan_inputs] -to [get_clocks CLK_B]
 
 # asynchronous inputs

@@ -38,12 +38,12 @@ set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram_25
 
 # every port but the clocks
 # the tester drives and strobes every pin on scan_clk, so the functional ports are held to the scan budget too.
-# SCAN_CLK delays count from u_interp.z_real[11]$_DFFE_PP_/CLK, reached 206.154 ps early and 248.224 ps late at FF
+# SCAN_CLK delays count from u_canceller.g_mac[2].u_mult.carry_stage[11]$_DFF_P_/CLK, reached 206.259 ps early and 248.785 ps late at FF
 set data_inputs [all_inputs -no_clocks]
-set_input_delay -clock SCAN_CLK -max 4248.224 $data_inputs
-set_input_delay -clock SCAN_CLK -min 206.154 $data_inputs
-set_output_delay -clock SCAN_CLK -max 3751.776 [all_outputs]
-set_output_delay -clock SCAN_CLK -min -206.154 [all_outputs]
+set_input_delay -clock SCAN_CLK -max 4248.785 $data_inputs
+set_input_delay -clock SCAN_CLK -min 206.259 $data_inputs
+set_output_delay -clock SCAN_CLK -max 3751.215 [all_outputs]
+set_output_delay -clock SCAN_CLK -min -206.259 [all_outputs]
 
 # clock mux crossings
 # clk_a and clk_b still clock the select's enable flops, which take rst_n and clk_sel through synchronizers.

@@ -38,12 +38,12 @@ set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram_25
 
 # every port but the clocks
 # the tester drives and strobes every pin on scan_clk, so the functional ports are held to the scan budget too.
-# SCAN_CLK delays count from u_interp.gen_tap[2].u_mult.product[0]$_DFF_P_/CLK, reached 288.822 ps early and 350.505 ps late at SS
+# SCAN_CLK delays count from u_calib.energy_difference[34]$_DFF_P_/CLK, reached 289.307 ps early and 350.776 ps late at SS
 set data_inputs [all_inputs -no_clocks]
-set_input_delay -clock SCAN_CLK -max 4350.505 $data_inputs
-set_input_delay -clock SCAN_CLK -min 288.822 $data_inputs
-set_output_delay -clock SCAN_CLK -max 3649.495 [all_outputs]
-set_output_delay -clock SCAN_CLK -min -288.822 [all_outputs]
+set_input_delay -clock SCAN_CLK -max 4350.776 $data_inputs
+set_input_delay -clock SCAN_CLK -min 289.307 $data_inputs
+set_output_delay -clock SCAN_CLK -max 3649.224 [all_outputs]
+set_output_delay -clock SCAN_CLK -min -289.307 [all_outputs]
 
 # clock mux crossings
 # clk_a and clk_b still clock the select's enable flops, which take rst_n and clk_sel through synchronizers.

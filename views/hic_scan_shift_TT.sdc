@@ -38,12 +38,12 @@ set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram_25
 
 # every port but the clocks
 # the tester drives and strobes every pin on scan_clk, so the functional ports are held to the scan budget too.
-# SCAN_CLK delays count from u_basis.u_mult1.product[1]$_DFF_P_/CLK, reached 233.804 ps early and 282.309 ps late at TT
+# SCAN_CLK delays count from u_interp.gen_tap[1].u_mult.sum_stage[14]$_DFF_P_/CLK, reached 233.905 ps early and 282.834 ps late at TT
 set data_inputs [all_inputs -no_clocks]
-set_input_delay -clock SCAN_CLK -max 4282.309 $data_inputs
-set_input_delay -clock SCAN_CLK -min 233.804 $data_inputs
-set_output_delay -clock SCAN_CLK -max 3717.691 [all_outputs]
-set_output_delay -clock SCAN_CLK -min -233.804 [all_outputs]
+set_input_delay -clock SCAN_CLK -max 4282.834 $data_inputs
+set_input_delay -clock SCAN_CLK -min 233.905 $data_inputs
+set_output_delay -clock SCAN_CLK -max 3717.166 [all_outputs]
+set_output_delay -clock SCAN_CLK -min -233.905 [all_outputs]
 
 # clock mux crossings
 # clk_a and clk_b still clock the select's enable flops, which take rst_n and clk_sel through synchronizers.

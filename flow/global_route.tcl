@@ -14,7 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # scan enable tree
 # the shift enable reaches the SE pin of every scan flop, and every mode that sign-off times holds it
 # constant, so only the slew, capacitance and fanout limits bind its tree. the placement stage built
-# run 17's from 535 buffers, 433 of them BUFx16f: 155 um2, half a percent of the core. here the buffers
+# run 17's from 535 buffers, 482 of them BUFx16f: 170 um2, 0.55% of the core. here the buffers
 # of the earlier stages leave the net, the SE pins are grouped by squares of the core, at most
 # scan_enable_group pins to a group, and each group gets a buffer at the middle of its pins; the
 # repair below then buffers the net of the group buffers' inputs. it is done after the tree stage, whose

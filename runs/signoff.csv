@@ -3,19 +3,19 @@ hic,bench_cycles,21344
 hic,bench_cycles_per_sample_a,5
 hic,bench_cycles_per_sample_b,8
 hic,bench_rx_latency_cycles,4
-hic,cell_area_um2,13299.1
+hic,cell_area_um2,13080.6
 hic,core_area_um2,30857.4
 hic,die_area_um2,32400.1
 hic,excepted_endpoints,414
 hic,exceptions,38
-hic,hold_slack_ns,0.001583
+hic,hold_slack_ns,0.002779
 hic,max_delays_ns,6.6449
 hic,period_ns,0.8138
-hic,power_mw,100.315
-hic,setup_slack_ns,0.030001
+hic,power_mw,100.003
+hic,setup_slack_ns,0.030739
 hic,synth_cells,80991
 hic,timed_endpoints,72016
-hic,wire_length_um,477615
+hic,wire_length_um,461738
 hic_shadow,bench_cycles,21338
 hic_shadow,bench_cycles_per_sample_a,5
 hic_shadow,bench_cycles_per_sample_b,8

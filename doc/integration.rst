@@ -29,13 +29,13 @@ Port timing
 
 Port budgets count from the mean clock arrival at the block's registers. The
 neighbors are balanced to the block's insertion delay, which is at most 350 ps
-in both modes. At SS in run 17 (release 2.0) the core clock's registers and SRAM
-clock pins see 282.0 to 337.5 ps in mode A (mean 298.5 ps) and 284.1 to 339.5 ps
-in mode B (mean 300.5 ps), and the HCLK registers 101.4 to 104.5 ps (mean 103.2
+in both modes. At SS in run 18 (release 2.0) the core clock's registers and SRAM
+clock pins see 282.4 to 325.6 ps in mode A (mean 297.2 ps) and 284.4 to 327.7 ps
+in mode B (mean 299.3 ps), and the HCLK registers 101.4 to 104.2 ps (mean 103.1
 ps). The latest pins in both modes are the equalizer's delay line registers. The
 figures per pin group, with the SRAM clock pins, whose latency rests on the
 SRAM's typical-only model, are in the insertion-delay report of the hand-off.
-The means are 7.4 ps (mode A) and 6.9 ps (mode B) later than in releases 1.0 and
+The means are 6.1 ps (mode A) and 5.7 ps (mode B) later than in releases 1.0 and
 1.1 (291.1 and 293.6 ps), so neighbors balanced to those releases must move by
 that much.
 
@@ -143,13 +143,14 @@ Static IR drop was analysed by sign-off with the supply fed at the M9 straps,
 4 mW for each SRAM (the specification's figure, since its model is
 abstract), and the activity of the mode A workload. The result is an estimate.
 
-Open items
-----------
+Clock phases
+------------
 
-In the SDF simulation of run 17's routed clock path the muxed core clock keeps
-every phase at the registers at 401.4 ps or longer at SS, TT and FF, but static
-timing with 5% OCV (``make clock-duty``) reads the low phase of the delay line's
-registers in mode A at 399.3 ps at SS and 399.9 ps at TT, under the 400 ps
-limit. Mode B keeps at least 500.4 ps. The chip's clock sources
-must deliver CLK_A and CLK_B at a 50% duty cycle at the ports; any distortion ahead of the ports comes off the simulated margin of 1.4 ps.
-The release record lists the other open items.
+In the SDF simulation of run 18's routed clock path the muxed core clock keeps
+every phase at the registers at 401.5 ps or longer at SS, TT and FF, and static
+timing with 5% OCV (``make clock-duty``) reads the shortest phases in mode A at
+401.5 ps high and 403.6 ps low at SS, 401.5 and 404.1 ps at TT, and 401.2 and
+404.5 ps at FF. Mode B keeps at least 500.4 ps. The chip's clock sources must
+deliver CLK_A and CLK_B at a 50% duty cycle at the ports; any distortion ahead
+of the ports comes off the static margin of 1.2 ps. The release record lists
+the open items.

@@ -1,13 +1,26 @@
 Release
 =======
 
-Release 2.0 of ``hic`` is run 17 (``runs/release_2_0.rst``): release 1.1's
-RTL with the three mends of design review cases 34 to 36, laid out by a full
-run of the flow. Its build folder was filled in pieces at 12 threads:
-synthesis and placement at commit d3526e8, the tree stage onward at commit
-0f8ff8e, and the final stage, the GDS and the views at commit a2a8fd1, whose
-flow inputs before the final stage are those of 0f8ff8e. ``make signoff SIGNOFF_FLAGS=--record`` on that build at commit 5f94112, which adds the committed views and reports, ran ``signoff run signoff/hic.toml -j 12 --record``, which ended ``SIGNOFF PASS hic: 30 passed; not applicable: frozen, antenna, levels, record`` and wrote ``runs/signoff.csv``. Two of the project's own checks miss (open items below), so release 2.0 is not signed off. ``signoff run --release`` was not run.
-The make targets, paths and sources of this section are the current ones.
+Release 2.0 of ``hic`` is run 18 (``runs/release_2_0_mend.rst``): release
+1.1's RTL with the three mends of design review cases 34 to 36, laid out by
+one ``make signoff`` at 12 threads from an empty build folder at commit
+c42966a, which built every stage from synthesis to the GDS and the views. Its
+sign-off step was given ``--record --release`` and ended at once with
+``SIGNOFF ERROR`` (a release compares with the record, which must be written
+in a run of its own), and the make was stopped in its first own check.
+``make signoff SIGNOFF_FLAGS=--record`` on
+that build at commit f17d582, which adds the committed views, the insertion
+report, the pin order and the layout picture and changes no stage input, found
+every stage up to date and ran ``signoff run signoff/hic.toml -j 12
+--record``, which ended ``SIGNOFF PASS hic: 30 passed; not applicable: frozen,
+antenna, levels, record`` and wrote ``runs/signoff.csv``, and then the
+project's own checks, which all passed. ``signoff run signoff/hic.toml -j 12
+--release`` on the same build at commit d922301 ended ``SIGNOFF PASS hic: 31 passed; not applicable: frozen, antenna, levels`` in about 25 minutes, record included (19 of 19 figures within their bounds). Commit
+d922301 changes a comment in ``flow/global_route.tcl`` and no command; it is
+the only stage input that differs from c42966a. Run 17, the first layout of
+these sources, missed two of the own checks and is not a release
+(``runs/release_2_0.rst``). The make targets, paths and sources of this section
+are the current ones.
 
 Release 2.0
 -----------
@@ -29,47 +42,47 @@ Integration notes                          ``doc/integration.rst``
 
 The GDS and the SPEF are written with their dates set to zero
 (``scripts/fixed_dates.py``), so that a rebuild gives the same bytes. Their
-SHA-256 from run 17 (``make view-checksums``):
+SHA-256 from run 18 (``sha256sum`` in ``build/hic/views``, as ``make
+view-checksums`` prints them):
 
 ===============  ===========  ================================================================
 File             Bytes        SHA-256
 ===============  ===========  ================================================================
-``hic.gds``      134,169,164  c2ab9bc255445fdc97e4cda63fe8015e8d6df82665ec722eed91c8440f7c8b66
-``hic.spef``     138,789,342  fe95b8aa65dc8753f31642b5ac61912b76876893814686e712c7fa8994bf8b54
-``hic.v``        27,817,313   13a3bbaf9e97744a9ab064cb1f1f15abce344b3d759ebf5709b9b5aa102e99f0
-``hic_pg.v``     40,758,791   f28a0d180a5b21a7ec6e8db4ddd792a17e5e32f0be8cca1b6ae83b571d641167
+``hic.gds``      132,451,820  e23134e9b9b9ae5c73e31096eb0af020f620e3919ecf79ab7df7242c4d65497e
+``hic.spef``     134,542,434  0e1f5e5eb7c9b4b8b6a695ffcbd6eeaef2815455227deca0cc75e9eff2a60ef2
+``hic.v``        28,097,292   4efca99be3d00b2fc815e95a09ea4d251df584d025b27af8516a3bab966567a9
+``hic_pg.v``     41,133,432   9af2d1afcd995d7727401a5689faa46d480c4604f5bb9da366d3b788a0644c3c
 ===============  ===========  ================================================================
 
-The ports, pins and outline are those of release 1.0. The LEF and the
-Liberty views are new, since the insertion delays moved.
+The ports, pins, outline and LEF are those of release 1.0. The Liberty and SDC
+views are new, since the insertion delays moved.
 
 ================================  ==========  =================================================================
-Result                            Limit       Run 17
+Result                            Limit       Run 18
 ================================  ==========  =================================================================
-setup at SS, func_A               0           +30.0 ps
-setup at SS, func_B               0           +138.9 ps
-setup at SS, scan_shift           0           +202.0 ps
-hold, every mode                  0           +1.6 ps at FF, +8.2 ps at TT, +15.9 ps at SS
-insertion, func_A / func_B        350 ps      337.5 / 339.5 ps (``doc/insertion_delay.rst``)
-skew within the core clock        80 ps       55.4 ps
+setup at SS, func_A               0           +30.7 ps
+setup at SS, func_B               0           +128.6 ps
+setup at SS, scan_shift           0           +129.3 ps
+hold, every mode                  0           +2.8 ps at FF, +9.6 ps at TT, +17.9 ps at SS
+insertion, func_A / func_B        350 ps      325.6 / 327.7 ps (``doc/insertion_delay.rst``)
+skew within the core clock        80 ps       43.2 ps
 mode difference, port registers   25 ps       2.0 ps
-shortest phase, muxed clock       400 ps      401.4 ps in the SDF simulation of the routed clock path;
-                                              static timing with 5% OCV: 399.2 ps (low phase, SS) and
-                                              399.9 ps (TT) in func_A, missed; func_B 500.4 ps
-utilization (routed)              54 ± 3%     57.2%, missed
+shortest phase, muxed clock       400 ps      static timing with 5% OCV: 401.2 ps (high phase, FF) and
+                                              403.6 ps (low phase, SS) in func_A, func_B 500.4 ps;
+                                              401.5 ps in the SDF simulation of the routed clock path
+utilization (routed)              54 ± 3%     56.5%
 ================================  ==========  =================================================================
 
-Open items of release 2.0, also in ``signoff/pending``:
+Open items of release 2.0 (``signoff/pending`` has no rows):
 
-- The static duty check misses by 0.74 ps at SS and 0.09 ps at TT on the low
-  phase of the equalizer's delay line registers. A swap that mends it puts
-  them over the insertion limit in func_B (``runs/release_2_0.rst``).
-- The routed utilization is 57.2%, over the floorplan check's band.
-- The build was made in pieces (above), not by one ``make signoff`` from an
-  empty build folder.
+- Hold at FF (+2.8 ps) and the high phase of the muxed clock at FF (1.2 ps
+  over the limit) are the smallest margins. A change of the tree, the ECO or
+  the extraction can take them away; ``make signoff`` fails if it does.
 - ``ID`` reads 0x48494301, as in releases 1.0 and 1.1.
 - Figures through the SRAMs rest on their typical-only abstract model and are
-  estimates, as are power and IR drop. Mutant 6 survives.
+  estimates, as are power and IR drop. Mutant 6 survives, and at a release,
+  which counts the main bench alone, mutant 14 (``enable_b`` inverted in the
+  clock mux's token logic, caught by the clock-switch bench) survives too.
 
 Release 1.0
 -----------

@@ -500,6 +500,14 @@ delays the core sees a few extra edges while it holds, and the ready outputs
 return 20 CLK_A cycles after ``clk_sel`` changes instead of 23, a time that the
 specification does not fix.
 
+Run 18's sign-off (``make signoff SIGNOFF_FLAGS=--record`` at commit f17d582)
+drew the same count with other changes: ``hic_tb`` caught 28 of the 30 and all 20
+in control logic, and the one mutant that only a bench inside the block catches
+inverts ``enable_b`` in the clock mux's token logic (``token_b``), caught by
+``clock_switch`` in ``switch_back``. The release run at commit d922301 counts
+``hic_tb`` alone and lists that mutant as a survivor (28 of 30, 93.3%, against
+85%).
+
 One mutant of the draw survives. It makes the core side of the bridge load the
 write data from the HCLK side's held register in every cycle instead of only
 when it takes a request. No legal AHB sequence shows it. The held register

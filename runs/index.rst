@@ -211,3 +211,13 @@ record below the table.
      - 0
      - 0
      - 88,236 cells, SLVT 3.0%, 57.2%
+   * - 18 :doc:`release_2_0_mend`
+     - c42966a (stages), f17d582 (sign-off)
+     - views; one ``make signoff`` from an empty build folder; release 2.0
+     - +30.7 (sign-off)
+     - 0.0
+     - +128.6 (sign-off)
+     - +2.8 (all modes, sign-off)
+     - 0
+     - 0
+     - 85,493 cells, SLVT 3.1%, 56.5%

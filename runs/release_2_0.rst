@@ -1,8 +1,10 @@
 Release 2.0: a full run of the mended sources
 =============================================
 
-Release 2.0 is release 1.1's RTL with three faults mended, laid out by a full
-run of the flow from synthesis, since coefficient holding registers in every
+Run 17 was the first layout of release 2.0's sources. It missed two of the
+project's own checks and is not a release; run 18 (``release_2_0_mend``) is
+release 2.0's layout. Release 2.0 is release 1.1's RTL with three faults
+mended, laid out by a full run of the flow from synthesis, since coefficient holding registers in every
 multiplier are more than an ECO on the routed database can place and route.
 The faults and their mends are in the design review (cases 34 to 36). This
 record holds the synthesis, the tree stage's trials on the new placement, the
@@ -101,16 +103,16 @@ the rising one. Cells of the same footprint on that path were swapped in a
 timing session on the extracted database and the 288 registers of the delay
 line read again:
 
-================================================  ==============================  ===============
+================================================  ===============================  ===============
 Swap                                              Shortest low phase SS / TT / FF  Latest, SS
-================================================  ==============================  ===============
-none                                              399.26 / 399.91 / 401.27 ps     337.5 ps
-tap ``BUFx4`` to LVT                              399.43 ps at SS                 347.3 ps
-tap ``BUFx4`` to RVT                              399.97 ps at SS                 364.2 ps
-tap ``INVx8`` to LVT                              399.56 ps at SS                 340.8 ps
-the gate tree's first ``BUFx16f`` to LVT          399.05 / 399.88 / 401.24 ps     342.3 ps
-gate driver ``BUFx2`` to LVT                      401.98 / 401.56 / 402.31 ps     348.4 ps
-================================================  ==============================  ===============
+================================================  ===============================  ===============
+none                                              399.26 / 399.91 / 401.27 ps      337.5 ps
+tap ``BUFx4`` to LVT                              399.43 ps at SS                  347.3 ps
+tap ``BUFx4`` to RVT                              399.97 ps at SS                  364.2 ps
+tap ``INVx8`` to LVT                              399.56 ps at SS                  340.8 ps
+the gate tree's first ``BUFx16f`` to LVT          399.05 / 399.88 / 401.24 ps      342.3 ps
+gate driver ``BUFx2`` to LVT                      401.98 / 401.56 / 402.31 ps      348.4 ps
+================================================  ===============================  ===============
 
 Only the driver moves the low phase enough. It also moves the registers
 10.9 ps later, which left two hold paths into the delay line at -0.57 and

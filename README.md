@@ -2,11 +2,11 @@
 
 `hic` removes the second or third harmonic of the LTE uplink from the NR downlink samples of a dual-connectivity handset transceiver. The feedback receiver's capture of the PA output is equalized by an adaptive 8-tap FIR, stored in a 2,048-sample history, aligned to the RX stream by a coarse delay, a 4-tap fractional-delay interpolator and a complex gain, raised to its square and cube, shifted to the receive carrier by two table NCOs and filtered by an adaptive canceller with 6 taps per term. The estimate is subtracted from each RX sample. One LMS engine adapts both FIRs, and a calibration loop retunes the alignment from two capture memories. A shadow mode (`CTRL.SHADOW`) passes the RX samples through unchanged while the canceller trains and calibrates in the background.
 
-The block is implemented flat in ASAP7 at 1,228.8 MHz (mode A), with mode B (983.04 MHz) and scan shift on the same layout, from about 81,000 synthesized cells and six `fakeram_256x64` macros. The current release is 2.0, run 17 (`runs/release_2_0.rst`, `doc/release.rst`): release 1.1's RTL with three faults mended, laid out by a full run of the flow. Its whole sign-off, `make signoff SIGNOFF_FLAGS=--record` at commit 5f94112, ends `SIGNOFF PASS hic: 30 passed; not applicable: frozen, antenna, levels, record` in func_A, func_B and scan_shift, but two of the project's own checks miss by small margins (the clock's low phase in static timing with OCV, by 0.74 ps, and the routed utilization band), so the block is **not signed off**; both misses stand in `signoff/pending`.
+The block is implemented flat in ASAP7 at 1,228.8 MHz (mode A), with mode B (983.04 MHz) and scan shift on the same layout, from about 81,000 synthesized cells and six `fakeram_256x64` macros. The current release is 2.0, run 18 (`runs/release_2_0_mend.rst`, `doc/release.rst`): release 1.1's RTL with three faults mended, laid out by one `make signoff` from an empty build folder at commit c42966a, whose sign-off step was given `--record` and `--release` together, which `signoff` refuses, and was stopped. `make signoff SIGNOFF_FLAGS=--record` at commit f17d582 (the committed views added, no stage run again) ended `SIGNOFF PASS hic: 30 passed; not applicable: frozen, antenna, levels, record` in func_A, func_B and scan_shift, and every own check passed; `signoff run signoff/hic.toml --release` on the same build at commit d922301 ended `SIGNOFF PASS hic: 31 passed; not applicable: frozen, antenna, levels`. `signoff/pending` is empty.
 
 ![Routed layout of hic](doc/images/hic_layout.png)
 
-Routed database of run 17 (`make views` at commit a2a8fd1): flops coloured by unit (equalizer blue, history cyan, interpolator green, basis olive, canceller red, LMS engine orange, calibration purple, registers and bridge brown, sequencer pink), other cells grey, macros outlined; fillers and taps are not drawn. The history macros are on the west side and the capture memories in the south-east corner. Drawn by `make picture` (`scripts/layout_picture.tcl` and `scripts/layout_picture.py`). Release 1.0's and 1.1's pictures are `doc/images/hic_layout_1_0.png` and `doc/images/hic_layout_1_1.png`.
+Routed database of run 18 (`make signoff` at commit c42966a): flops coloured by unit (equalizer blue, history cyan, interpolator green, basis olive, canceller red, LMS engine orange, calibration purple, registers and bridge brown, sequencer pink), other cells grey, macros outlined; fillers and taps are not drawn. The history macros are on the west side and the capture memories in the south-east corner. Drawn by `make picture` (`scripts/layout_picture.tcl` and `scripts/layout_picture.py`). Release 1.0's and 1.1's pictures are `doc/images/hic_layout_1_0.png` and `doc/images/hic_layout_1_1.png`.
 
 ## Targets and results
 
@@ -14,27 +14,27 @@ Figures name the run that made them. Timing is at SS (0.63 V, 100 C) with 5% OCV
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, mode A | 1,228.8 MHz (813.8 ps) | setup WNS +30.0 ps at SS | run 17, `signoff run` |
-| Clock, mode B | 983.04 MHz (1,017.3 ps) | setup WNS +138.9 ps at SS | run 17, `signoff run` |
-| Scan shift | 100 MHz | setup WNS +202.0 ps at SS | run 17, `signoff run` |
-| Hold, every mode | slack ≥ 0 at SS, TT, FF | +1.6 ps at FF, +8.2 ps at TT, +15.9 ps at SS | run 17, `signoff run` |
-| Throughput, mode A | 5 cycles a sample | 5.00 | bench `workload`, run 17's sign-off |
-| Throughput, mode B | 8 cycles a sample | 8.00 | bench `mode_b`, run 17's sign-off |
-| RX in to RX out latency | 5 cycles | 4 | bench `workload`, run 17's sign-off |
+| Clock, mode A | 1,228.8 MHz (813.8 ps) | setup WNS +30.7 ps at SS | run 18, `signoff run` |
+| Clock, mode B | 983.04 MHz (1,017.3 ps) | setup WNS +128.6 ps at SS | run 18, `signoff run` |
+| Scan shift | 100 MHz | setup WNS +129.3 ps at SS | run 18, `signoff run` |
+| Hold, every mode | slack ≥ 0 at SS, TT, FF | +2.8 ps at FF, +9.6 ps at TT, +17.9 ps at SS | run 18, `signoff run` |
+| Throughput, mode A | 5 cycles a sample | 5.00 | bench `workload`, run 18's sign-off |
+| Throughput, mode B | 8 cycles a sample | 8.00 | bench `mode_b`, run 18's sign-off |
+| RX in to RX out latency | 5 cycles | 4 | bench `workload`, run 18's sign-off |
 | Coefficient step in use | 7 cycles after the residual | 4: residual in s+3, step held in s+7 and read by every later product (checked in the 11 runs of `hic_step_tb`, bit-exact at slot spacings 5 to 8) | function checks of the RTL |
-| Clock insertion delay | 350 ps | 337.5 ps func_A, 339.5 ps func_B, at the equalizer's delay line registers | run 17, `make insertion-report`, `make clock-report` |
-| Skew within the core clock | 80 ps | 55.4 ps | run 17, `make clock-report` |
-| Mode difference at port registers | 25 ps | 2.0 ps | run 17, `make clock-report` |
-| Shortest phase of the muxed clock, A to B to A | 400 ps | SDF simulation of the routed clock path: 401.4 ps at worst (FF, high phase); static timing with 5% OCV: func_A high 401.5 / 401.3 / 401.1 ps and low **399.2 / 399.9** / 401.3 ps at SS / TT / FF, func_B at least 500.4 ps; zero-delay switch under traffic and `clk_sel` returns: 406 ps | run 17, `make sim-clock-switch-sdf`, `make clock-duty`; `make sim-clock-switch` |
-| SLVT share | 32% of cells | 3.0% (2,690 of 88,236) | run 17, `signoff run` |
-| Outline | aspect ≤ 1.4, 54% utilization | core 192.402 x 160.38 um, aspect 1.20, fixed at RTL freeze; **57.2%** routed (cells, taps and macros, without fillers), over the floorplan check's band of 54 ± 3% | run 17, `make check-routed` |
-| Routing | no violation, signals on M1 to M7 | 0 router violations; sign-off routing, DRC (68 of 340 windows) and LVS pass | run 17 |
-| Static IR drop | 3% per rail | VDD 2.06%, VSS 2.07% (estimate: 4 mW per SRAM, abstract model) | run 17, `signoff run`, ir |
-| Power, mode A workload | | 100.3 mW at TT (estimate for the SRAMs) | run 17, `signoff run`, power |
-| Cells | planned 50,000 | 80,997 synthesized at 6 taps (the plan is corrected), 88,236 routed | run 17, `signoff run`, size and placement |
+| Clock insertion delay | 350 ps | 325.6 ps func_A, 327.7 ps func_B, at the equalizer's delay line registers | run 18, `make insertion-report`, `make clock-report` |
+| Skew within the core clock | 80 ps | 43.2 ps | run 18, `make clock-report` |
+| Mode difference at port registers | 25 ps | 2.0 ps | run 18, `make clock-report` |
+| Shortest phase of the muxed clock, A to B to A | 400 ps | static timing with 5% OCV: func_A high 401.5 / 401.5 / 401.2 ps and low 403.6 / 404.1 / 404.5 ps at SS / TT / FF, func_B at least 500.4 ps; SDF simulation of the routed clock path: 401.5 ps at worst (FF, high phase); zero-delay switch under traffic and `clk_sel` returns: 406 ps | run 18, `make clock-duty`, the two scripts of `make sim-clock-switch-sdf` run by hand; `make sim-clock-switch` |
+| SLVT share | 32% of cells | 3.1% (2,668 of 85,493) | run 18, `make check-routed` |
+| Outline | aspect ≤ 1.4, 54% utilization | core 192.402 x 160.38 um, aspect 1.20, fixed at RTL freeze; 56.5% routed (cells, taps and macros, without fillers), within the floorplan check's band of 54 ± 3% | run 18, `make check-routed`, `signoff run` |
+| Routing | no violation, signals on M1 to M7 | 0 router violations; sign-off routing, DRC (68 of 340 windows) and LVS pass | run 18 |
+| Static IR drop | 3% per rail | VDD 1.78%, VSS 2.06% (estimate: 4 mW per SRAM, abstract model) | run 18, `signoff run`, ir |
+| Power, mode A workload | | 100.0 mW at TT (estimate for the SRAMs) | run 18, `signoff run`, power |
+| Cells | planned 50,000 | 80,991 synthesized at 6 taps (the plan is corrected), 85,493 routed | run 18, `signoff run`, size and placement |
 | Cancellation depth (model) | | 30.9 dB square, 25.9 dB cube | `python3 model/depth.py` |
 
-Figures in bold miss their limit; both stand in `signoff/pending`.
+Every figure above meets its limit.
 
 ## Releases
 
@@ -43,27 +43,23 @@ Figures in bold miss their limit; both stand in `signoff/pending`.
 | 1.0 | first release | run 14, full run | signed off at commit f1c3ade |
 | 1.1 | `CTRL.SHADOW` | run 15, ECO on run 14 (`eco/shadow/`) | signed off at commit 7565e21 |
 | 1.2 | spare cells and a metal-programmable revision field | ECO on run 15 (`eco/release_1.2/`), six trials of run 16 | not built: the ECO's detailed route did not end |
-| 2.0 | release 1.1's RTL with three faults mended: coefficients read whole during traffic, STATUS never without BUSY or DONE, and a clock mux whose enables stay apart when `clk_sel` returns within a few ns | run 17, full run | `signoff run` passes; not signed off: two own checks miss (`signoff/pending`) |
+| 2.0 | release 1.1's RTL with three faults mended: coefficients read whole during traffic, STATUS never without BUSY or DONE, and a clock mux whose enables stay apart when `clk_sel` returns within a few ns | run 18, one `make signoff` from an empty build folder (run 17, the first layout, missed two own checks) | signed off: `make signoff` at commit f17d582 and `signoff run --release` at commit d922301 pass, with every own check |
 
-The sources in `rtl/`, `model/` and `tb/` are release 2.0's. The ECO scripts and patches of releases 1.1 and 1.2 stay in `eco/`, with their sign-off configurations (`signoff/hic_shadow.toml`, `signoff/hic_1_2.toml`), their planted faults (`tests/faults/r12_*.patch`), cases (`tests/cases/release_1.2/`) and checks (`scripts/spare_map.tcl`, `tests/spare_map/`, `tests/eco_guard/`). Release 2.0's layout needs none of them, and neither `make` nor CI runs them now. They run at the commits that built them: `eco/shadow/` with `make shadow-views` and `make signoff-shadow` at commit 7565e21 (its records are `runs/shadow_eco.rst` and `doc/release.rst`), and `eco/release_1.2/` with `make release-1.2` at commit 5ea1fe5, where its route does not end (`runs/release_1_2_eco.rst`). Release 1.0's and 1.1's hand-off views and reports are kept in `views/release_1.0/`, `views/release_1.1/`, `doc/release_1.0/` and `doc/release_1.1/`.
+The sources in `rtl/`, `model/` and `tb/` are release 2.0's. The ECO scripts and patches of releases 1.1 and 1.2 stay in `eco/`, with their sign-off configurations (`signoff/hic_shadow.toml`, `signoff/hic_1_2.toml`), their planted faults (`tests/faults/r12_*.patch`), cases (`tests/cases/release_1.2/`) and checks (`scripts/spare_map.tcl`, `tests/spare_map/`, `tests/eco_guard/`). Release 2.0's layout needs none of them, and neither `make` nor CI runs them now. They run at the commits that built them: `eco/shadow/` with `make shadow-views` and `make signoff-shadow` at commit 7565e21 (its records are `runs/shadow_eco.rst` and `doc/release.rst`), and `eco/release_1.2/` with `make release-1.2` at commit 5ea1fe5, where its route does not end (`runs/release_1_2_eco.rst`). Run 17's final-stage swap of the delay line gate's driver (`flow/duty.tcl`, with its hold-buffer swaps) was taken out of the flow at commit a2a8fd1, and run 18 needs no such change; it runs at commit 8cfbce0 (`runs/release_2_0.rst`). Release 1.0's and 1.1's hand-off views and reports are kept in `views/release_1.0/`, `views/release_1.1/`, `doc/release_1.0/` and `doc/release_1.1/`.
 
 `ID` reads 0x48494301 in every release, so software cannot tell release 2.0 from 1.1; reading back `CTRL.SHADOW` tells 1.1 and 2.0 from 1.0.
 
 ## Status
 
-Closed: the specification and interface, the review table (cases 1 to 37), the bit-exact model and its cases, the RTL at full size, the bench (12 runs, all passing; with the clock-switch and step-timing benches, all 1,545 lines and 710 branches covered and 29 of 30 mutants caught, 28 by the bench alone; 16 planted faults caught), the constraints for the three modes, the flow from synthesis to the GDS and the hand-off views, and run 17's sign-off run (`SIGNOFF PASS`, 30 checks). Its clock meets the insertion, skew and mode-difference limits, the SDF simulation of its routed clock path keeps every phase at 401.4 ps or longer, and the clock-spacing check finds no signal wire too close to a clock wire.
+Closed: the specification and interface, the review table (cases 1 to 37), the bit-exact model and its cases, the RTL at full size, the bench (12 runs, all passing; with the clock-switch and step-timing benches, all 1,545 lines and 710 branches covered and 29 of 30 mutants caught, 28 by the bench alone; 16 planted faults caught), the constraints for the three modes, the flow from synthesis to the GDS and the hand-off views, and release 2.0's sign-off: run 18, built by one `make signoff` from an empty build folder, passes `signoff run` (30 checks) and every own check. Its clock meets the insertion, skew, mode-difference and phase limits in static timing and in the SDF simulation of its routed clock path, the routed utilization is within the floorplan band, and the clock-spacing check finds no signal wire too close to a clock wire.
 
-Open, each with a row in `signoff/pending`:
+Open:
 
-- The static duty check (`make clock-duty`, 5% OCV) reads the low phase of the equalizer's delay line registers in mode A at 399.26 ps at SS and 399.91 ps at TT, against 400 ps. Their gate is fed through the tree stage's longest tap (145 um), whose routed wire delays the falling edge. An LVT driver for that gate gives 402.0 ps but puts the registers at 350.4 ps of insertion in mode B, so it is not applied; a mend needs a new tree (`runs/release_2_0.rst`).
-- The routed utilization is 57.2%, over the floorplan check's band of 54 ± 3%, since the outline is fixed at RTL freeze and the mends added about 1,600 cells.
-
-Also open:
-
-- Release 2.0 was built in several pieces on one build folder (synthesis and placement at commit d3526e8, the tree stage onward at 0f8ff8e, the final stage and views at a2a8fd1, whose flow inputs before the final stage equal 0f8ff8e's), not by one `make signoff` from an empty build folder. Releases 1.0 and 1.1 were not rebuilt in one piece either.
-- Hold is the smallest timing margin of the sign-off.
-- Mutant 6 (the bridge's capture held at 1) survives; `doc/verification.rst` gives the reason.
+- Hold is the smallest timing margin of the sign-off (+2.8 ps at FF), and the shortest static phase of the muxed clock is 401.2 ps (high phase at FF), 1.2 ps over the limit.
+- Figures through the SRAMs rest on their typical-only abstract model and are estimates, as are power and IR drop.
+- Mutant 6 (the bridge's capture held at 1) survives; `doc/verification.rst` gives the reason. Mutant 14 of run 18's draw (`enable_b` inverted in the clock mux's token logic) is caught only by the clock-switch bench, so the release run, which counts the main bench alone, lists it as a survivor too (28 of 30, against a bar of 85%): no run of the main bench catches it.
 - `ID` does not tell release 2.0 from 1.1.
+- Releases 1.0 and 1.1 were not rebuilt in one piece.
 
 RTL is frozen since commit e0f62e3: a later RTL change needs a reason from a report, a review or a failing test. Those made since are the AHB slave's `hreadyout` in reset (commit 1693ef0), the core clock select (commits 7e484ee and c2ad115), release 1.1's shadow mode (its patch, folded into the sources at commit 8cb53fd), and the three mends of design review cases 34 to 36 (commits 2a54370 and 1e98fd2). The outline is fixed at a core of 192.402 x 160.38 um (die 196.722 x 164.70 um, aspect 1.20).
 
@@ -73,7 +69,7 @@ Required tools: the `signoff` command (the project's sign-off), Yosys with `read
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the model's self-test, regenerates the cases and tables and checks them against the committed ones, runs `signoff run signoff/hic.toml --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check, `signoff run signoff/hic.toml --early build/hic/place.odb`, the three simulations below and the clock-spacing check's own test (`make clock-spacing-test`), and ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds every stage from the checkout to the GDS and the hand-off views, runs `signoff run signoff/hic.toml` whole, and then the project's own checks (`clock-report`, `clock-duty`, `check-routed`, `clock-spacing`, `sim-scan-shift-routed`, `sim-four-state`, `sim-clock-switch`); it fails when any of them fails. The Makefile pins 12 threads (`THREADS`), since placement and repair repeat exactly only at one thread count. On this machine at 12 threads, run 17 took about 2 h 45 min of stage time in several pieces, with the machine shared by trials and CI runs (36.3 GB peak): 26 minutes from synthesis to the placed database, 8 minutes for the tree, 47 minutes in detailed route, 51 minutes in the ECO stage with its full route, and 24 minutes for the views. `make signoff SIGNOFF_FLAGS=--record` on that build ran the final timing reports and the sign-off run in about 45 minutes (the sign-off run alone about 38 minutes); the own checks were also run one by one, with the results below.
+`make signoff` rebuilds every stage from the checkout to the GDS and the hand-off views, runs `signoff run signoff/hic.toml` whole, and then the project's own checks (`clock-report`, `clock-duty`, `check-routed`, `clock-spacing`, `sim-scan-shift-routed`, `sim-four-state`, `sim-clock-switch`); it fails when any of them fails. The Makefile pins 12 threads (`THREADS`), since placement and repair repeat exactly only at one thread count. On this machine at 12 threads, run 18's `make signoff` from an empty build folder took 2 h 14 min to the hand-off views (35.5 GB peak, in the ECO stage): 21 minutes from synthesis to the placed database, 9 minutes for the tree, 38 minutes in detailed route, 40 minutes in the ECO stage with its full route, and 16 minutes for the views. The sign-off run then took 26 minutes and the own checks 10.
 
 | Target | What it does |
 |---|---|

@@ -25,7 +25,7 @@ Figures name the run that made them. Timing is at SS (0.63 V, 100 C) with 5% OCV
 | Clock insertion delay | 350 ps | 325.6 ps func_A, 327.7 ps func_B, at the equalizer's delay line registers | run 18, `make insertion-report`, `make clock-report` |
 | Skew within the core clock | 80 ps | 43.2 ps | run 18, `make clock-report` |
 | Mode difference at port registers | 25 ps | 2.0 ps | run 18, `make clock-report` |
-| Shortest phase of the muxed clock, A to B to A | 400 ps | static timing with 5% OCV: func_A high 401.5 / 401.5 / 401.2 ps and low 403.6 / 404.1 / 404.5 ps at SS / TT / FF, func_B at least 500.4 ps; SDF simulation of the routed clock path: 401.5 ps at worst (FF, high phase); zero-delay switch under traffic and `clk_sel` returns: 406 ps | run 18, `make clock-duty`, the two scripts of `make sim-clock-switch-sdf` run by hand; `make sim-clock-switch` |
+| Shortest phase of the muxed clock, A to B to A | 400 ps | static timing with 5% OCV: func_A high 401.5 / 401.5 / 401.2 ps and low 403.6 / 404.1 / 404.5 ps at SS / TT / FF, func_B at least 500.4 ps; SDF simulation of the routed clock path: 401.5 ps at worst (FF, high phase); zero-delay switch under traffic and `clk_sel` returns: 406 ps | run 18, `make clock-duty`, the two scripts of `make sim-clock-switch-sdf` run one by one; `make sim-clock-switch` |
 | SLVT share | 32% of cells | 3.1% (2,668 of 85,493) | run 18, `make check-routed` |
 | Outline | aspect ≤ 1.4, 54% utilization | core 192.402 x 160.38 um, aspect 1.20, fixed at RTL freeze; 56.5% routed (cells, taps and macros, without fillers), within the floorplan check's band of 54 ± 3% | run 18, `make check-routed`, `signoff run` |
 | Routing | no violation, signals on M1 to M7 | 0 router violations; sign-off routing, DRC (68 of 340 windows) and LVS pass | run 18 |
